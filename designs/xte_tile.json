@@ -1,0 +1,48 @@
+{
+  "top": "xte_tile",
+  "files": [
+    "rtl/xte_clock_gate.v",
+    "rtl/xte_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "xte_top_tb",
+    "files": [
+      "rtl/xte_sync.v",
+      "rtl/xte_reset.v",
+      "rtl/xte_sram_64x256.v",
+      "rtl/xte_sram_256x128.v",
+      "rtl/xte_sram_256x32.v",
+      "rtl/xte_feeder.v",
+      "rtl/xte_output.v",
+      "rtl/xte_drain.v",
+      "rtl/xte_banks.v",
+      "rtl/xte_average.v",
+      "rtl/xte_solver.v",
+      "rtl/xte_async_fifo.v",
+      "rtl/xte_packet_fabric.v",
+      "rtl/xte_packet_core.v",
+      "rtl/xte_packet.v",
+      "rtl/xte_top.v",
+      "models/fakeram7_64x256.v",
+      "tb/xte_top_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0",
+    "plusargs": ["+test=normal", "+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xte_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/xte_tile/config.mk", "sdc": ["constraints/xte_tile_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

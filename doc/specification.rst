@@ -1,0 +1,483 @@
+Habu-XTE specification
+======================
+
+Habu-XTE estimates how far each reader of a two-reader TDMR head sits off its
+track. It sits inline between the analog front end and the two-dimensional
+equalizer, passes every sample east unchanged after a fixed 11 cycles, and forms
+second-order statistics of both readers over each sector. At sector end it
+averages them per head/zone context, fits main-track and neighbor-track weights
+against signature templates, and sends one offset estimate per reader per sector
+over a 32-bit packet port. No detector decisions are used.
+
+The design is hardened on ASAP7 at 1.125 GHz. It consists of eight correlator
+tiles (``xte_tile``, hardened once and placed eight times) and a top
+(``xte_top``) with six SRAMs. Ports, registers and packet formats are in
+*Habu-XTE interface* (``interface.rst``). This document is the plan behind them.
+
+Parameters and sizes
+--------------------
+
+``TILE_LAGS`` is the number of lags per tile. It is 4 in this design, chosen from
+the first synthesis (see the run records). The RTL and the reference model also
+build at 3 and 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - formula
+     - at TILE_LAGS = 4
+   * - lags
+     - 8 x TILE_LAGS
+     - 32 (lag 0 to 31)
+   * - lags of tile k
+     - TILE_LAGS x k + i, i = 0 .. TILE_LAGS - 1
+     - 4k to 4k + 3
+   * - accumulators per tile
+     - 4 x TILE_LAGS
+     - 16
+   * - sector result
+     - 8 x 4 x TILE_LAGS x 32 bits
+     - 4,096 bits
+   * - snapshot words per sector (256 bits)
+     - 4 x TILE_LAGS
+     - 16
+   * - snapshot slots
+     - floor(64 / (4 x TILE_LAGS))
+     - 4
+   * - bank words per context (128 bits)
+     - 2 x TILE_LAGS
+     - 8
+   * - contexts
+     - min(32, floor(256 / (2 x TILE_LAGS)))
+     - 32
+   * - template words
+     - 12 x TILE_LAGS
+     - 48
+
+At TILE_LAGS = 5 the snapshot holds three sectors and contexts 25 to 31 are not
+supported. Such a sector is measured and drained, its slot is released without
+a bank write, no estimate record is sent, and the status counter
+``unsupported`` counts it. At 3 and 4 every context is supported.
+
+Samples and sectors
+-------------------
+
+Each core cycle carries one word per reader of four signed 6-bit samples. Sample
+0, the oldest, is in bits [5:0] and sample p in bits [6p+5:6p]. A sample at
+stream position n belongs to word floor(n / 4) at phase n mod 4. Each word also
+carries a sector start (``sos``), a sector end (``eos``) and a 5-bit context.
+
+Pass-through
+~~~~~~~~~~~~
+
+Every word entering the west port leaves the east port 11 cycles later with its
+samples, markers and context unchanged. The path is the input register, one
+feeder register, one register in each of eight tiles and the output register.
+Nothing else is on it, so the latency is the same after every reset. While the
+core is in reset the input register takes zeros, so the east port shows zero
+samples and no markers until the first word taken after reset arrives.
+
+Framing
+~~~~~~~
+
+The feeder judges framing on the raw stream, one word at a time, handling
+``sos`` before ``eos`` when a word has both. The length of a sector is the number
+of words from its start word to its end word, both included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - action on the correlator stream (``cur``)
+     - counter
+   * - ``sos`` outside a sector
+     - start passed, sector opens
+     - none
+   * - ``sos`` inside a sector
+     - start passed, the open sector is cut and gives no estimate
+     - ``restart``
+   * - ``eos`` outside a sector
+     - end not passed
+     - ``orphan_end``
+   * - ``eos`` with length below 1,024
+     - end withheld, sector closed, no estimate
+     - ``short``
+   * - ``eos`` with length 1,024 or more
+     - end passed, sector accepted
+     - none
+   * - no ``eos`` and length reaches ``MAX_LEN``
+     - end inserted on that word, sector accepted and flagged over-long
+     - ``overlong``
+
+``MAX_LEN`` resets to 262,144 words and holds values from 1,024 to 262,144
+(writes outside are clamped). At the ceiling a product sum of at most 4,096 a
+word cannot wrap a 32-bit accumulator (2^30 at most), and an averaging difference
+cannot wrap 33 bits. The raw end marker that follows an inserted end counts as
+``orphan_end``. Because accepted ends are at least 1,024 words apart, a capture
+never meets a drain and the drain, averaging and solve of a sector end before
+the next sector ends. Counters saturate at 65,535 and clear on core reset.
+
+Alignment
+~~~~~~~~~
+
+The feeder delays one reader against the other by a per-context skew, read from
+a 32-entry table at every sector start and held until the next start. An entry
+holds the delayed reader (bit 4, 0 for reader A) and the skew d from 0 to 15
+samples (bits 3:0). On ``cur`` the delayed reader's sample at position n is the
+raw sample at position n - d, and the other reader is passed as it came. The
+start word itself already uses the new skew. After reset the skew in use is 0.
+Samples before reset ended are zeros.
+
+Correlation
+-----------
+
+Let ``a[n]`` and ``b[n]`` be the aligned samples. For lag L the sector's
+statistics are, with n over every sample position of the sector's words,
+
+* ``Raa[L] = sum a[n] a[n-L]``, ``Rbb[L] = sum b[n] b[n-L]``,
+* ``Rab[L] = sum a[n] b[n-L]``, ``Rba[L] = sum b[n] a[n-L]``.
+
+Delayed samples may come from before the sector start. Sums are exact in 32-bit
+two's complement. Type index t is 0 for aa, 1 for bb, 2 for ab and 3 for ba.
+
+Tile chain
+~~~~~~~~~~
+
+The feeder launches three streams into tile 0: ``thru`` (raw words, 55 bits),
+``cur`` (aligned samples with the accepted markers, 50 bits) and ``del`` (the
+aligned samples again, 48 bits). Each tile registers ``thru`` and ``cur`` once and
+delays ``del`` by one word plus TILE_LAGS samples, using whole-word registers
+and fixed rewiring of samples (two registers at 3 and 4, three at 5). At the
+input of tile k, ``del`` therefore lags ``cur`` by TILE_LAGS x k samples, and the
+tile forms lags TILE_LAGS x k to TILE_LAGS x k + TILE_LAGS - 1 from its registered
+``cur`` word and a window over its ``del`` registers.
+
+Inside the tile, each of the 4 x TILE_LAGS (type, lag) pairs takes three stages:
+
+#. Product sum. The partial products of the four 6 x 6 phase products are reduced
+   by rows of 3:2 counters to a 14-bit carry-save pair, which is registered. There
+   is no carry-propagate adder here. Seven counter levels and a 14-bit adder after
+   the delay-line fanout would take about 963 ps at SS against 888.8 ps. The
+   reduction treats the sum of products as one multi-operand addition built from
+   full adders used as three-input parallel counters, as in *Arithmetic for
+   Digital Neural Networks* (Sections 2 and 5.1), and leaves the final add to the
+   next stage, as the pipelined multiplier of *Recent Work in VLSI Elements for
+   Digital Implementations of Artificial Neural Networks* (Section 4.2) does.
+#. Accumulate. One 3:2 row folds the pair into the 32-bit accumulator, followed by
+   one carry-propagate adder. The accumulator is loaded at sector start, added to
+   inside the sector and clock-gated outside it.
+#. Capture and drain. At sector end the accumulators are copied into 4 x
+   TILE_LAGS drain registers that form a shift chain. Word w = t x TILE_LAGS + i
+   holds type t, local lag i. ``drain_shift`` moves the chain one word a cycle onto
+   ``drain_data``.
+
+If the end word is on ``cur_in`` of a tile in cycle c, that tile's ``drain_data``
+shows word 0 from cycle c + 4.
+
+Drain and snapshot
+------------------
+
+The drain controller learns of an accepted end when it leaves the feeder, 11
+cycles before tile 7 captures. After tile 7 has captured, it pulses
+``drain_shift`` to all tiles together through a registered fanout of equal depth,
+and writes snapshot word w as tile 7's word w down to tile 0's word w (tile k in
+bits [32k+31:32k]). Each tile's ``drain_data`` is registered once above the tile
+and once at the snapshot pins.
+
+The snapshot buffer (64 x 256 bits) is a ring of slots of 4 x TILE_LAGS words.
+Slot s holds word w at address s x 4 x TILE_LAGS + w. Each slot has a descriptor
+with the context, averaging shift, over-long flag and sequence number of its
+sector. The sequence number counts every accepted end, from 0 after core reset.
+When every slot is full, the new sector is dropped, counted in ``dropped``, and
+its sequence number is skipped. The drain has absolute priority on the snapshot
+port, and averaging and packet reads of the snapshot wait from the cycle the end
+leaves the feeder until the last drain write.
+
+Averaging
+---------
+
+The averaging unit takes full slots in ring order. Snapshot word (t, i) holds
+lag i + TILE_LAGS x k of every tile k. Its lower half (tiles 0 to 3) and upper
+half (tiles 4 to 7) are words of bank t at addresses
+
+    ``ctx x 2 x TILE_LAGS + 2i + h``, h = 0 for the lower half,
+
+with tile 4h + l in lane l (bits [32l+31:32l]). For each lane,
+
+    ``R_new = R + ((Rs - R) >>> k)``
+
+where Rs is the sector value, R the stored value, the difference is 33 bits, the
+shift is arithmetic (it truncates toward minus infinity) and k is the shift
+latched at sector start. R_new lies between R and Rs, so it fits 32 bits. A
+per-context valid bit makes the first sector after reset or after a clear
+command load Rs directly, because SRAM contents are undefined at power-up. Each
+bank access reads, registers the read data at the SRAM pins, computes, registers
+and writes back. The unit holds the banks from its first read to its last write.
+It starts a slot only when the solver has finished reading the banks and can
+take the next solve.
+
+Solver
+------
+
+For each reader the solver fits main-track, left and right weights to the
+context's running statistics by least squares, forms a weight ratio that does
+not depend on sector length or signal amplitude, and maps the ratio to an offset
+through a profile table. All arithmetic is integer. ``>>>`` is an arithmetic right
+shift (truncation toward minus infinity). Division truncates toward zero.
+
+Observations
+~~~~~~~~~~~~
+
+Reader A observes ``r[p][L]`` with p = 0 for Raa and p = 1 for Rab, reader B with
+p = 0 for Rbb and p = 1 for Rba, for L = 0 .. 8 x TILE_LAGS - 1. Every value is
+the 32-bit running statistic of the context, truncated to 24 bits as
+``rt = r >>> 8``.
+
+Templates
+~~~~~~~~~
+
+Template values ``T[j][p][L]`` are signed 8-bit, for track j = 0 (main), 1 (left)
+and 2 (right). They are stored four to a word in the same order as the banks, so
+that one template word matches one bank word:
+
+    template word ``j x 4 x TILE_LAGS + p x 2 x TILE_LAGS + 2i + h``, byte l,
+    holds ``T[j][p][TILE_LAGS x (4h + l) + i]``.
+
+Both readers use the same templates. The profile table ``P[0..63]`` is signed
+12-bit, in 1/1024 of track pitch, in bits [11:0] of template words 192 to 255.
+
+Commit
+~~~~~~
+
+A commit command computes, from the templates in the bank,
+
+#. ``G[i][j] = sum over p, L of T[i][p][L] x T[j][p][L]`` (exact, 22 bits).
+#. The adjugate of the symmetric G, exactly (43 bits):
+   ``A00 = G11 G22 - G12 G12``, ``A01 = G02 G12 - G01 G22``,
+   ``A02 = G01 G12 - G02 G11``, ``A11 = G00 G22 - G02 G02``,
+   ``A12 = G01 G02 - G00 G12``, ``A22 = G00 G11 - G01 G01``, with A symmetric.
+#. The smallest shift sa >= 0 for which every ``A >>> sa`` lies in
+   [-2^23, 2^23 - 1], and holds ``At = A >>> sa`` (24 bits) in registers.
+
+The determinant is not needed, because it cancels in the ratio below. The
+template state is "uncommitted" after reset and after any template write until
+the next commit ends. While it is, the held adjugate may not match the
+templates, and every estimate is flagged. The held adjugate resets to zero.
+
+Per-sector solve
+~~~~~~~~~~~~~~~~
+
+For each reader:
+
+#. ``b[j] = sum over p, L of T[j][p][L] x rt[p][L]`` (exact, 38 bits).
+#. The smallest shift sb >= 0 for which every ``b[j] >>> sb`` lies in
+   [-2^23, 2^23 - 1], and ``bt[j] = b[j] >>> sb``.
+#. ``u[j] = sum over i of At[j][i] x bt[i]`` (exact, 49 bits). u is the weight
+   vector times the determinant and a power of two, both common to the three
+   weights.
+#. ``num = u[1] - u[2]`` and ``den = u[0] + u[1] + u[2]``.
+#. The ratio q, a signed 12-bit fraction of 2^11:
+
+   * den = 0: q = 0, flag ``zero_den``.
+   * abs(num) >= abs(den): q = 2047 if num and den have the same sign, else
+     -2048, flag ``ratio_sat``.
+   * otherwise q = floor(abs(num) x 2048 / abs(den)), negated when num and den
+     have opposite signs.
+
+#. Profile: x = q + 2048, idx = x >> 6, f = x & 63, P0 = P[idx],
+   P1 = P[min(idx + 1, 63)], ``off = P0 + (((P1 - P0) x f) >>> 6)``.
+#. ``est = off + trim``, with the reader's trim register, saturated to
+   [-2048, 2047], flag ``est_sat`` when it saturates.
+
+Scaling every r by a factor scales the three weights alike and leaves the ratio
+unchanged up to truncation, so a sector twice as long gives the same estimate.
+
+Engine and budget
+~~~~~~~~~~~~~~~~~
+
+The solver has two signed 24 x 24 multiply-accumulate units with two pipeline
+stages (one per reader, used together at commit) and one radix-2 divider shared
+by both readers. A solve reads 48 bank-word pairs and 48 template words, 192
+products per reader, then 9 products, two divisions and four profile reads. It
+takes about 260 cycles against a budget of 600. It releases the banks after the
+last bank read and the template bank after the last profile read. The finished
+record waits in registers for room in the output FIFO, and no new solve starts
+until it has been written. A commit waits for a solve's template reads to end,
+and a solve does not start while a commit or a packet access to the template
+bank is in progress.
+
+Estimate latency
+----------------
+
+From the cycle the end word is on the west port: 11 cycles to tile 7's capture,
+about 20 for the drain and snapshot writes, about 80 for averaging, about 260 for
+the solve and a few to write the record and cross to the fabric clock. The total
+is about 380 cycles against the required 4,000. Because an accepted sector is at
+least 1,024 words long, every sector is finished before the next ends and no
+queue builds while the output is not back-pressured. The workload run measures
+it to the first record word on ``pkt_out`` and prints
+``FIGURE estimate_latency_cycles``.
+
+Packet port
+-----------
+
+The port carries request, response and record packets of at most 16 words on
+``fab_clk``. Each direction crosses clocks through its own asynchronous FIFO of 32
+words (flop storage, Gray pointers, two-stage synchronizers). On the core side
+one parser executes requests in order, and one arbiter writes each outgoing
+packet whole, so responses and records never interleave. The core publishes the
+write pointer of the outgoing FIFO only at packet ends, so the fabric side starts
+a packet only once all of it is in the FIFO. Packet accesses to the SRAMs take
+cycles in which the averaging unit, the solver and the drain do not use them.
+Formats and outcomes are in *Habu-XTE interface*.
+
+Resets and the port handshake
+-----------------------------
+
+Each reset input is synchronized in its own domain by two flops and distributed
+through two more register stages (a fixed depth of four), and each tile takes
+one more register. Control state is reset, datapath registers are not.
+
+The two domains learn of a reset at different times, so the port is closed by a
+handshake before anything behind it is reset. Three signals cross, each through
+a two-stage synchronizer: ``close_req`` (core to fabric), ``closed`` (fabric to
+core) and ``parked`` (core to fabric).
+
+#. A core reset sets ``close_req`` and stops the parser and record writer at once.
+   ``close_req`` stays set after ``core_rst_n`` is released, until the fabric has
+   answered.
+#. The fabric side closes. On its own reset it closes at once. On ``close_req`` it
+   first takes the rest of an incoming packet up to ``last`` and discards it, and
+   finishes an outgoing packet that has started from FIFO storage. Closed, it
+   holds ``pkt_in_ready`` and ``pkt_out_valid`` low and raises ``closed``.
+#. On ``closed`` the core abandons any request or packet in progress, sets its
+   pointers of both FIFOs to zero and raises ``parked``. Only then does the fabric
+   set its own pointers to zero, so old words in FIFO storage can never be read
+   as new ones.
+#. Once ``core_rst_n`` is released the core clears ``close_req``. The fabric reopens
+   when its reset has ended, ``close_req`` is clear, ``parked`` is set and both
+   FIFOs read empty on its side. It then clears ``closed``, the core leaves the
+   parked state when it sees that, and the fabric resumes traffic when ``parked``
+   has fallen.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - core_clk cycles
+     - fab_clk cycles
+     - what it covers
+   * - ``core_rst_n``
+     - 16
+     - none
+     - synchronizer and tree (4), tile register (1), 11-cycle pass-through
+   * - ``fab_rst_n``
+     - none
+     - 8
+     - synchronizer and tree (4) and the closing of the port
+
+The handshake is latched, so neither reset needs to last until it ends, and the
+port stays closed until it has. A reset of one domain alone leaves the other
+domain's logic running. A core reset alone keeps the fabric side open until it
+reaches a packet boundary. A fabric reset alone keeps samples, correlation and
+averaging running, and a finished estimate waits in the solver until the port
+reopens.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``core_clk``
+     - 888.8 ps (1.1251 GHz)
+     - 10 ns
+     - feeder, tiles, drain, averaging, solver, SRAMs, core side of the FIFOs
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - packet port, fabric side of the FIFOs
+
+The clocks are asynchronous. Every register is a scan flop, and ``scan_en`` is
+held at 1 in shift mode and at 0 in func. Scan chains stay within one clock
+domain: four core chains, each through tiles 0 to 7 in order and then the top's
+core registers, and one fabric chain. Clock gates (``xte_clock_gate``, the ICG cell
+with its test enable on ``scan_en``) stop the tile accumulators and drain
+registers, the feeder's skew table, the FIFO storage and the averaging and solver
+pipelines when idle.
+
+Timing budgets
+--------------
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV on
+cells and nets, 10% on the SRAMs (typical-only views), 27 ps setup and 8 ps hold
+uncertainty on ``core_clk`` and 75 ps and 8 ps on ``fab_clk``.
+
+Because the pass-through latency is fixed, a tile crossing gets exactly one
+period, channel wire included. A tile output comes straight from a register and
+an input goes straight to a register. We split the period as follows.
+
+* Tile outputs are valid by 35% of the period (311 ps after the clock), giving an
+  output delay of 578 ps.
+* Tile inputs are assumed at 45% (400 ps), giving an input delay of 400 ps.
+* The 10% between them (89 ps) covers the 5 um channel wire, the skew between
+  tiles and derates.
+
+The north drain port and ``drain_shift`` take the same split. At the top, the
+sample input has 355 ps of input delay and the sample output 400 ps of output
+delay, both against ``core_clk``, and the packet port 1.25 ns each way against
+``fab_clk``. Every SRAM read is registered at the pins before any logic, because
+the access alone is 218 ps (240 ps derated).
+
+Floorplans
+----------
+
+Tile
+~~~~
+
+The tile is logic only, at 58% utilization with a width to height of about 1:2.
+The final size is set from the first synthesis in the run records. Data runs
+west to east, and clock and control run north to south across it, as in the
+datapath cells of *Recent Work in VLSI Elements for Digital Implementations of
+Artificial Neural Networks* (Section 3.2). The stream pins fill the
+west and east edges at matched heights in the same bit order. The drain, clock,
+reset and scan pins are on the north edge, with the clock at its center.
+
+The delay-line registers stand in a column at the west edge, each in the row of
+its pin. TILE_LAGS lag columns follow west to east. In each, the four
+accumulators and their drain registers are bit-sliced, bit 0 at the south and bit
+31 at the north, about ten rows a bit. The product-sum logic sits beside the low
+bits it feeds, and the upper bits hold only the increment logic. The
+slice-placement script places these registers before global placement, and its
+check holds every one within two rows of its slice after detailed placement.
+Slice rows stay below about 30% register density so that the logic around them
+fits. Signals route on M1 to M6, and the grid ends on M6 or M7.
+
+Top
+~~~
+
+The die is about 430 x 190 um. The tile row runs along the south edge with tile
+0 at the west, all in R0, with plain 5 um channels (no cells), so each output pin
+faces the next tile's input pin. The feeder sits west of tile 0 and the output
+register east of tile 7. A band of about 12 um above the row holds the drain
+registers and the clock trunk. The SRAM strip (84 um) runs along the north edge.
+The snapshot buffer sits at its center above the channel between tiles 3 and 4,
+two banks on each side, and the template bank by the solver. Each macro is in R0
+or MY, pins toward the logic that uses it. Top logic fills the strip between
+macros, and the packet pins and FIFOs sit on the north edge where no macro is.
+Signals route to M7, and M8 and M9 carry the power mesh from pad-shaped bump
+sources.
+
+Power
+-----
+
+We expect 8 to 12 mW a tile, 22.5 mW in SRAMs (4 mW per 256x128, 5 mW for the
+64x256, 1.5 mW for the 256x32) and about 10 mW of top logic, about 110 mW in all.
+The 3% static drop per rail is shared as 0.75% inside a tile and 2.25% from the
+top's bumps to the tile pins, because the drops add. SLVT cells stay at most 35%
+of the cells of each level.
