@@ -305,7 +305,7 @@ Address map
    * - 0x01
      - PARAM
      - RO
-     - 0x00420204 at 4
+     - 0x00319285 at 5
      - 3:0 TILE_LAGS, 11:4 lags, 19:12 contexts, 23:20 snapshot slots (others zero)
    * - 0x02
      - CTRL

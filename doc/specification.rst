@@ -17,47 +17,49 @@ tiles (``xte_tile``, hardened once and placed eight times) and a top
 Parameters and sizes
 --------------------
 
-``TILE_LAGS`` is the number of lags per tile. It is 4 in this design, chosen from
-the first synthesis (see the run records). The RTL and the reference model also
-build at 3 and 5.
+``TILE_LAGS`` is the number of lags per tile. It is 5 in this design. The first
+synthesis in the flow gave 19,963 tile cells at 4 and 24,680 at 5, so 5 comes nearest
+the planned 25,000 (see the run records). The RTL and the reference model also
+build at 3 and 4.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - formula
-     - at TILE_LAGS = 4
+     - at TILE_LAGS = 5
    * - lags
      - 8 x TILE_LAGS
-     - 32 (lag 0 to 31)
+     - 40 (lag 0 to 39)
    * - lags of tile k
      - TILE_LAGS x k + i, i = 0 .. TILE_LAGS - 1
-     - 4k to 4k + 3
+     - 5k to 5k + 4
    * - accumulators per tile
      - 4 x TILE_LAGS
-     - 16
+     - 20
    * - sector result
      - 8 x 4 x TILE_LAGS x 32 bits
-     - 4,096 bits
+     - 5,120 bits
    * - snapshot words per sector (256 bits)
      - 4 x TILE_LAGS
-     - 16
+     - 20
    * - snapshot slots
      - floor(64 / (4 x TILE_LAGS))
-     - 4
+     - 3
    * - bank words per context (128 bits)
      - 2 x TILE_LAGS
-     - 8
+     - 10
    * - contexts
      - min(32, floor(256 / (2 x TILE_LAGS)))
-     - 32
+     - 25 (0 to 24)
    * - template words
      - 12 x TILE_LAGS
-     - 48
+     - 60
 
-At TILE_LAGS = 5 the snapshot holds three sectors and contexts 25 to 31 are not
-supported. Such a sector is measured and drained, its slot is released without
-a bank write, no estimate record is sent, and the status counter
+At TILE_LAGS = 5 the snapshot holds three sectors, not four, and contexts 25 to
+31 are not supported, because 32 contexts of 10 words would overrun the 256-word
+banks. A sector on such a context is measured and drained, its slot is released
+without a bank write, no estimate record is sent, and the status counter
 ``unsupported`` counts it. At 3 and 4 every context is supported.
 
 Samples and sectors
@@ -298,9 +300,10 @@ Engine and budget
 
 The solver has two signed 24 x 24 multiply-accumulate units with two pipeline
 stages (one per reader, used together at commit) and one radix-2 divider shared
-by both readers. A solve reads 48 bank-word pairs and 48 template words, 192
-products per reader, then 9 products, two divisions and four profile reads. It
-takes about 260 cycles against a budget of 600. It releases the banks after the
+by both readers. A solve reads 6 x TILE_LAGS x 2 bank words and 12 x TILE_LAGS
+template words, 48 x TILE_LAGS products per reader (240 at 5), then 9 products,
+two divisions and four profile reads. It takes about 320 cycles at 5 against a
+budget of 600. It releases the banks after the
 last bank read and the template bank after the last profile read. The finished
 record waits in registers for room in the output FIFO, and no new solve starts
 until it has been written. A commit waits for a solve's template reads to end,
@@ -311,9 +314,9 @@ Estimate latency
 ----------------
 
 From the cycle the end word is on the west port: 11 cycles to tile 7's capture,
-about 20 for the drain and snapshot writes, about 80 for averaging, about 260 for
+about 30 for the drain and snapshot writes, about 90 for averaging, about 320 for
 the solve and a few to write the record and cross to the fabric clock. The total
-is about 380 cycles against the required 4,000. Because an accepted sector is at
+is about 450 cycles against the required 4,000. Because an accepted sector is at
 least 1,024 words long, every sector is finished before the next ends and no
 queue builds while the output is not back-pressured. The workload run measures
 it to the first record word on ``pkt_out`` and prints

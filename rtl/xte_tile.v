@@ -1,6 +1,6 @@
 // Correlator tile for TILE_LAGS lags of the four product types.
 module xte_tile #(
-    parameter TILE_LAGS = 4
+    parameter TILE_LAGS = 5
 ) (
     input             core_clk,
     input             rst_n,

@@ -10,10 +10,10 @@ genvar shift;
 genvar phase;
 
 // PARTIAL PRODUCTS
-// Baugh-Wooley rows, inverting the bits that carry one sign bit. The four
-// product constants of 2^6 - 2^11 are replaced by a single 256 in row 0, so
-// every row is non-negative and sum + carry equals the dot product plus 8192,
-// which stays below 2^14 and lets the tree drop its top carries.
+// Baugh-Wooley rows with the sign-weighted bits inverted. The four product
+// constants (-7936 in all) are replaced by a single 256 in row 0, which keeps
+// every row non-negative and makes sum + carry equal the dot product plus
+// 8192, always below 2^14.
 wire [24*14-1:0] rows_0;
 
 generate

@@ -4,7 +4,7 @@ parameter TILE_LAGS = 4;
 parameter SECTORS = 300;
 
 localparam WORDS = 4 * TILE_LAGS;
-localparam HISTORY = 4;
+localparam HISTORY = 3;
 
 // DUT
 logic        core_clk;
@@ -158,7 +158,7 @@ task automatic check_outputs();
     if (drain_known) begin
         words_compared++;
         if (drain_data !== 32'(drain_model[0]))
-            report_error("drain_data", 64'(drain_data), 64'(32'(drain_model[0])));
+            report_error("drain_data", 64'(drain_data), 64'($unsigned(drain_model[0])));
     end
     if (scan_out !== 4'b0)
         report_error("scan_out", 64'(scan_out), 64'(0));
@@ -259,11 +259,11 @@ task automatic drive_word(input logic sos, input logic eos, input logic shift);
     drain_shift = shift;
 endtask
 
-// One cycle: check the last edge, drive the next one, then clock it.
 int drain_shifts_left = 0;
 int drain_start = 0;
 logic reset_request = 1'b1;
 
+// Each step checks the last edge, drives the next one and clocks it.
 task automatic step(input logic sos, input logic eos);
     logic shift;
     @(negedge core_clk);
