@@ -214,9 +214,12 @@ An error response is sent, and ``packet_error`` counts it, for an unknown opcode
 a READ or WRITE with LEN = 0, a READ or STATUS with words after the header, and a
 WRITE whose data words differ in number from LEN. The whole packet up to
 ``last`` is consumed. A short WRITE writes the words it has, and a long one writes
-LEN words and drops the rest. Accesses run word by word, in order, and a request
-is finished before the next is started. A burst that leaves its region reads
-zero and writes nothing beyond it. Addresses in no region read zero and ignore
+LEN words and drops the rest, and in both cases the error response follows the
+writes. A READ with LEN = 0 and words after its header gives one error response.
+STATUS ignores its LEN and address fields. Accesses run word by word, in order,
+and a request is finished before the next is started. A burst belongs to the
+region of its header's address, each running bank being a region of its own, and
+beyond that region it reads zero and writes nothing. Addresses in no region read zero and ignore
 writes. Writes to read-only addresses are ignored.
 
 .. list-table:: Estimate record
@@ -374,7 +377,11 @@ Address map
      - 3:0 skew in samples, 4 delayed reader (0 A, 1 B)
 
 Registers, counters and the skew table are reset by the core reset. Unused bits
-read zero.
+read zero, and so do COMMIT, VALID_CLEAR and the SLOT registers beyond the number
+of slots. A MAX_LEN write takes bits 18:0 and then clamps them (0x80000 gives
+1,024). A SLOT register keeps its fields when the slot is released, and only the
+full bit clears. Any write into the template region, profile table and unused
+words included, makes the templates uncommitted.
 
 When accesses meet
 ------------------
@@ -404,7 +411,7 @@ When accesses meet
      - either order; the data is the sector's, since averaging only reads
    * - estimate record and read response ready in the same cycle
      - the record goes first; packets never interleave
-   * - record ready while the output FIFO lacks room for it
+   * - record ready while the output FIFO has fewer than 3 free words
      - the record waits in the solver, no new solve starts, and template writes still proceed
    * - end of sector while every slot is full
      - the sector is dropped and counted, its sequence number is skipped

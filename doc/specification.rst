@@ -85,7 +85,8 @@ Framing
 
 The feeder judges framing on the raw stream, one word at a time, handling
 ``sos`` before ``eos`` when a word has both. The length of a sector is the number
-of words from its start word to its end word, both included.
+of words from its start word to its end word, both included, and its context is
+the one on its start word.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,9 @@ Tile chain
 The feeder launches three streams into tile 0: ``thru`` (raw words, 55 bits),
 ``cur`` (aligned samples with the accepted markers, 50 bits) and ``del`` (the
 aligned samples again, 48 bits). Each tile registers ``thru`` and ``cur`` once and
-delays ``del`` by one word plus TILE_LAGS samples, using whole-word registers
-and fixed rewiring of samples (two registers at 3 and 4, three at 5). At the
+delays ``del`` by one word plus TILE_LAGS samples. Its ``del`` register holds the
+TILE_LAGS + 4 samples of each reader that the tile reads, shifted one word a
+cycle with fixed rewiring, and ``del_out`` is taken from its oldest 4 samples. At the
 input of tile k, ``del`` therefore lags ``cur`` by TILE_LAGS x k samples, and the
 tile forms lags TILE_LAGS x k to TILE_LAGS x k + TILE_LAGS - 1 from its registered
 ``cur`` word and a window over its ``del`` registers.
@@ -190,7 +192,9 @@ and once at the snapshot pins.
 The snapshot buffer (64 x 256 bits) is a ring of slots of 4 x TILE_LAGS words.
 Slot s holds word w at address s x 4 x TILE_LAGS + w. Each slot has a descriptor
 with the context, averaging shift, over-long flag and sequence number of its
-sector. The sequence number counts every accepted end, from 0 after core reset.
+sector. The sequence number counts every accepted end, from 0 after core reset,
+so a dropped or unsupported sector still uses one up. A sector on an unsupported
+context takes a slot, which the averaging unit releases when it reaches it.
 When every slot is full, the new sector is dropped, counted in ``dropped``, and
 its sequence number is skipped. The drain has absolute priority on the snapshot
 port, and averaging and packet reads of the snapshot wait from the cycle the end
@@ -211,7 +215,9 @@ with tile 4h + l in lane l (bits [32l+31:32l]). For each lane,
 
 where Rs is the sector value, R the stored value, the difference is 33 bits, the
 shift is arithmetic (it truncates toward minus infinity) and k is the shift
-latched at sector start. R_new lies between R and Rs, so it fits 32 bits. A
+latched at sector start. R_new lies between R and Rs, so it fits 32 bits. The
+estimate's ``first`` flag is set when the averaging unit finds the context's
+valid bit clear. A
 per-context valid bit makes the first sector after reset or after a clear
 command load Rs directly, because SRAM contents are undefined at power-up. Each
 bank access reads, registers the read data at the SRAM pins, computes, registers
@@ -281,7 +287,9 @@ For each reader:
 #. ``num = u[1] - u[2]`` and ``den = u[0] + u[1] + u[2]``.
 #. The ratio q, a signed 12-bit fraction of 2^11:
 
-   * den = 0: q = 0, flag ``zero_den``.
+   * den = 0: q = 0, flag ``zero_den``. Before the first commit after reset the
+     held adjugate is zero, so both readers report ``zero_den`` and P[32] + trim.
+   * num = 0 and den not 0: q = 0, no flag.
    * abs(num) >= abs(den): q = 2047 if num and den have the same sign, else
      -2048, flag ``ratio_sat``.
    * otherwise q = floor(abs(num) x 2048 / abs(den)), negated when num and den
