@@ -22,25 +22,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xte_top_tb",
-    "files": ["tb/xte_top_tb.sv"],
+    "files": [
+      "tb/xte_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=normal", "+test=workload"]
+    "plusargs": [
+      "+test=normal",
+      "+test=workload",
+      "+test=readback",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=templates",
+      "+test=context",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=contention"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xte_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "xte_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/xte_top/config.mk", "sdc": ["constraints/xte_top_func.sdc"]},
-  "goal": {"figure": "bench_estimate_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/xte_top/config.mk",
+    "sdc": [
+      "constraints/xte_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_estimate_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,9 +6,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "xte_top_tb",
     "files": [
@@ -32,17 +40,42 @@
       "tb/xte_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=normal", "+test=workload"]
+    "plusargs": [
+      "+test=normal",
+      "+test=workload",
+      "+test=readback",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=templates",
+      "+test=context",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=contention"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xte_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/xte_tile/config.mk", "sdc": ["constraints/xte_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/xte_tile/config.mk",
+    "sdc": [
+      "constraints/xte_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

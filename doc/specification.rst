@@ -193,7 +193,10 @@ The snapshot buffer (64 x 256 bits) is a ring of slots of 4 x TILE_LAGS words.
 Slot s holds word w at address s x 4 x TILE_LAGS + w. Each slot has a descriptor
 with the context, averaging shift, over-long flag and sequence number of its
 sector. The sequence number counts every accepted end, from 0 after core reset,
-so a dropped or unsupported sector still uses one up. A sector on an unsupported
+so a dropped or unsupported sector still uses one up. A slot is full from the
+cycle its sector's end leaves the feeder until the averaging unit has written
+its last bank word, even while the estimate of that sector still waits for the
+solver. A sector on an unsupported
 context takes a slot, which the averaging unit releases when it reaches it.
 When every slot is full, the new sector is dropped, counted in ``dropped``, and
 its sequence number is skipped. The drain has absolute priority on the snapshot

@@ -1,0 +1,943 @@
+module xte_top_tb;
+
+// LIMITS
+localparam int LATENCY        = 11;
+localparam int MAX_SAMPLES    = 65536;
+localparam int MAX_REQUESTS   = 16384;
+localparam int MAX_ESTIMATES  = 3072;
+localparam int MAX_RESPONSES  = 16384;
+localparam int MAX_RESETS     = 256;
+localparam int MAX_ALTERNATES = 256;
+localparam int MAX_ENDS       = 4096;
+localparam int HISTORY        = 64;
+localparam int LATENCY_SCAN   = 21;
+localparam int CUT_SPAN       = 12;       // fab cycles swept across a cut transfer
+localparam int CUT_STALL      = 6;        // longer than a minimum core reset
+localparam int CUT_TIMEOUT    = 400;
+localparam int CUT_REACH      = 64;       // core cycles a cut group may start after its reset
+localparam int DRAIN_CYCLES   = 8000;
+localparam int ESTIMATE_LIMIT = 4000;
+localparam int REPORT_LIMIT   = 40;
+
+localparam logic [31:0] ID_VALUE     = 32'h5854_4501;
+localparam logic [31:0] PROBE_HEADER = 32'h2200_0000;   // READ of ID and PARAM
+
+localparam logic [3:0] OP_READ   = 4'h2;
+localparam logic [3:0] OP_STATUS = 4'h3;
+
+// DUT
+logic        core_clk = 1'b0;
+logic        fab_clk = 1'b0;
+logic        core_rst_n = 1'b0;
+logic        fab_rst_n = 1'b0;
+logic [23:0] smp_in_a = '0;
+logic [23:0] smp_in_b = '0;
+logic        smp_in_sos = 1'b0;
+logic        smp_in_eos = 1'b0;
+logic [4:0]  smp_in_ctx = '0;
+wire  [23:0] smp_out_a;
+wire  [23:0] smp_out_b;
+wire         smp_out_sos;
+wire         smp_out_eos;
+wire  [4:0]  smp_out_ctx;
+logic [31:0] pkt_in_data = '0;
+logic        pkt_in_last = 1'b0;
+logic        pkt_in_valid = 1'b0;
+wire         pkt_in_ready;
+wire  [31:0] pkt_out_data;
+wire         pkt_out_last;
+wire         pkt_out_valid;
+logic        pkt_out_ready = 1'b0;
+logic        scan_en = 1'b0;
+logic [4:0]  scan_in = '0;
+wire  [4:0]  scan_out;
+
+xte_top dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .smp_in_a      (smp_in_a),
+    .smp_in_b      (smp_in_b),
+    .smp_in_sos    (smp_in_sos),
+    .smp_in_eos    (smp_in_eos),
+    .smp_in_ctx    (smp_in_ctx),
+    .smp_out_a     (smp_out_a),
+    .smp_out_b     (smp_out_b),
+    .smp_out_sos   (smp_out_sos),
+    .smp_out_eos   (smp_out_eos),
+    .smp_out_ctx   (smp_out_ctx),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_last   (pkt_in_last),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_last  (pkt_out_last),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+);
+
+// VECTORS
+// Each entry is one bit wider than its file format, and the top bit marks an
+// entry that $readmemh did not fill. A missing or short file is caught that way,
+// because Verilator only warns about it.
+logic [32:0] info       [0:15];
+logic [64:0] samples    [0:MAX_SAMPLES-1];
+logic [64:0] requests   [0:MAX_REQUESTS-1];
+logic [32:0] estimates  [0:MAX_ESTIMATES-1];
+logic [33:0] responses  [0:MAX_RESPONSES-1];
+logic [64:0] resets     [0:MAX_RESETS-1];
+logic [49:0] alternates [0:MAX_ALTERNATES-1];
+
+// RUN SETTINGS
+string       test_name = "";
+real         core_period = 0.8888;
+real         fab_period = 2.5;
+int          sample_count = 0;
+int          request_total = 0;
+int          record_count = 0;
+int          response_total = 0;
+int          reset_count = 0;
+int          alternate_count = 0;
+int          pattern = 0;
+int          stall_start = 0;
+int          stall_end = 0;
+int          tile_lags = 0;
+int unsigned random_state = 32'h1;
+bit          measure_latency = 1'b0;
+int          errors = 0;
+
+// CORE SIDE STATE
+int          core_edge = 0;
+int          core_high_run = 0;
+int          sample_now = -1;
+bit          samples_running = 1'b0;
+logic [54:0] input_history [0:HISTORY-1];
+bit          core_reset_history [0:HISTORY-1];
+int          latency_hits [0:LATENCY_SCAN-1];
+int          latency_misses [0:LATENCY_SCAN-1];
+realtime     end_time [0:MAX_ENDS-1];
+int          end_count = 0;
+
+// FAB SIDE STATE
+int          fab_edge = 0;
+logic [7:0]  fab_reset_history = '1;
+int          request_index = 0;
+int          packet_start = 0;
+int          pause_left = 0;
+logic [31:0] out_words [0:15];
+int          out_position = 0;
+int          out_length = 0;
+bit          out_header_seen = 1'b0;
+realtime     out_header_time = 0.0;
+bit          probe_pending = 1'b1;
+int          response_index = 0;
+int          record_index = 0;
+int          responses_uncompared = 0;
+int          worst_estimate_latency = -1;
+
+// RESET AND CUT STATE
+int          resets_done = 0;
+bit          resets_finished = 1'b0;
+int          cut_stage = 0;             // 0 idle, 1 offer, 2 wait for pkt_out, 3 aligned
+bit          cut_outgoing = 1'b0;
+bit          cut_read_offered = 1'b0;
+bit          cut_read_taken = 1'b0;
+bit          cut_reset_released = 1'b0;
+int          cut_start = 0;
+bit          receiver_stall_active = 1'b0;
+int          receiver_stall_start = 0;
+int          group_reset = 0;
+int          kind_count [0:2];
+int          incoming_offsets [0:2];
+int          outgoing_offsets [0:2];
+
+// REPORTING
+// Each mismatch is printed and counted, and a single $error ends a failing
+// run, because the simulator stops at the first $error.
+function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+endfunction
+
+task automatic mismatch(input string text);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+        $display("%s ERROR %s", now_text(), text);
+    else if (errors == REPORT_LIMIT + 1)
+        $display("%s ERROR further errors are counted only", now_text());
+endtask
+
+task automatic end_run();
+    if (errors == 0) begin
+        $display("BENCH PASS");
+    end else begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $error("%0d errors in run %s", errors, test_name);
+    end
+    $finish;
+endtask
+
+task automatic setup_failure(input string text);
+    errors++;
+    $display("%s ERROR %s", now_text(), text);
+    end_run();
+endtask
+
+function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+endfunction
+
+// LOADING
+// An empty list may hold one dummy entry.
+task automatic check_entries(input string name, input int count, input bit last_missing,
+                             input bit next_present);
+    if ((count > 0 && last_missing) || next_present)
+        setup_failure($sformatf("%s is missing or does not hold %0d entries", name, count));
+endtask
+
+task automatic load_vectors();
+    string folder;
+    int entries;
+
+    folder = {"tests/cases/", test_name, "/"};
+    foreach (info[i])
+        info[i] = {1'b1, 32'h0};
+    foreach (samples[i])
+        samples[i] = {1'b1, 64'h0};
+    foreach (requests[i])
+        requests[i] = {1'b1, 64'h0};
+    foreach (estimates[i])
+        estimates[i] = {1'b1, 32'h0};
+    foreach (responses[i])
+        responses[i] = {1'b1, 33'h0};
+    foreach (resets[i])
+        resets[i] = {1'b1, 64'h0};
+    foreach (alternates[i])
+        alternates[i] = {1'b1, 49'h0};
+
+    $readmemh({folder, "info.hex"}, info);
+    check_entries({folder, "info.hex"}, 16, info[15][32], 1'b0);
+    sample_count = int'(info[0][31:0]);
+    request_total = int'(info[1][31:0]) + 1;
+    record_count = int'(info[2][31:0]);
+    response_total = int'(info[3][31:0]);
+    fab_period = real'(info[4][31:0]) / 1000.0;
+    pattern = int'(info[5][31:0]);
+    stall_start = int'(info[6][31:0]);
+    stall_end = int'(info[7][31:0]);
+    reset_count = int'(info[8][31:0]);
+    tile_lags = int'(info[9][31:0]);
+    alternate_count = int'(info[11][31:0]);
+    if (sample_count < 1 || sample_count > MAX_SAMPLES - 1 || request_total > MAX_REQUESTS - 1
+        || 3 * record_count > MAX_ESTIMATES - 1 || response_total > MAX_RESPONSES - 1
+        || reset_count > MAX_RESETS - 1 || alternate_count > MAX_ALTERNATES - 1)
+        setup_failure({folder, "info.hex: a count is out of the bench's range"});
+    if (fab_period < 1.0 || fab_period > 100.0 || pattern > 2 || tile_lags < 3 || tile_lags > 5)
+        setup_failure({folder, "info.hex: clock, pattern or TILE_LAGS out of range"});
+
+    $readmemh({folder, "samples.hex"}, samples);
+    check_entries({folder, "samples.hex"}, sample_count, samples[sample_count - 1][64],
+                  !samples[sample_count][64]);
+
+    entries = request_total - 1;
+    $readmemh({folder, "requests.hex"}, requests);
+    check_entries({folder, "requests.hex"}, entries, requests[entries > 0 ? entries - 1 : 0][64],
+                  !requests[entries > 0 ? entries : 1][64]);
+
+    entries = 3 * record_count;
+    $readmemh({folder, "estimates.hex"}, estimates);
+    check_entries({folder, "estimates.hex"}, entries, estimates[entries > 0 ? entries - 1 : 0][32],
+                  !estimates[entries > 0 ? entries : 1][32]);
+
+    entries = response_total;
+    $readmemh({folder, "responses.hex"}, responses);
+    check_entries({folder, "responses.hex"}, entries, responses[entries > 0 ? entries - 1 : 0][33],
+                  !responses[entries > 0 ? entries : 1][33]);
+    if (entries > 0 && !responses[entries - 1][32])
+        setup_failure({folder, "responses.hex: the last word has no last bit"});
+
+    entries = reset_count;
+    $readmemh({folder, "resets.hex"}, resets);
+    check_entries({folder, "resets.hex"}, entries, resets[entries > 0 ? entries - 1 : 0][64],
+                  !resets[entries > 0 ? entries : 1][64]);
+
+    if (alternate_count > 0) begin
+        $readmemh({folder, "alternates.hex"}, alternates);
+        check_entries({folder, "alternates.hex"}, alternate_count,
+                      alternates[alternate_count - 1][49], !alternates[alternate_count][49]);
+    end
+endtask
+
+// Entry 0 is the bench's own probe, the file's requests follow.
+function automatic logic [63:0] request_entry(input int index);
+    if (index == 0)
+        return {32'h1, PROBE_HEADER};
+    return requests[index - 1][63:0];
+endfunction
+
+function automatic logic [31:0] param_value(input int lags);
+    int contexts;
+    contexts = 256 / (2 * lags);
+    if (contexts > 32)
+        contexts = 32;
+    return {8'h0, 4'(64 / (4 * lags)), 8'(contexts), 8'(8 * lags), 4'(lags)};
+endfunction
+
+// SAMPLE PORT
+task automatic drive_sample(input int index);
+    logic [63:0] entry;
+    entry = '0;
+    if (index >= 0 && index < sample_count)
+        entry = samples[index][63:0];
+    smp_in_a <= entry[23:0];
+    smp_in_b <= entry[47:24];
+    smp_in_sos <= entry[48];
+    smp_in_eos <= entry[49];
+    smp_in_ctx <= entry[54:50];
+endtask
+
+// The reset reaches the input register after about four cycles. A word taken
+// well inside a reset must come out as zeros, a word with no reset anywhere on
+// its way must come out unchanged, and around the reset edges either is legal.
+task automatic check_east_port(input logic [54:0] word_out);
+    int source;
+    logic [54:0] expected;
+    bit must_match;
+    bit must_zero;
+
+    source = core_edge - LATENCY;
+    if (source < 8)
+        return;
+    expected = input_history[source % HISTORY];
+    must_match = core_high_run >= LATENCY + 7;
+    must_zero = !core_reset_history[(source - 5) % HISTORY]
+        && !core_reset_history[(source - 4) % HISTORY]
+        && !core_reset_history[(source - 3) % HISTORY];
+    if (must_match && word_out !== expected)
+        mismatch($sformatf("east port %014h, expected the west word of %0d cycles before, %014h",
+                           word_out, LATENCY, expected));
+    else if (must_zero && word_out !== '0)
+        mismatch($sformatf("east port %014h during core reset, expected zeros", word_out));
+    else if (word_out !== expected && word_out !== '0)
+        mismatch($sformatf("east port %014h near a core reset, expected %014h or zeros",
+                           word_out, expected));
+endtask
+
+task automatic scan_sample_latency(input logic [54:0] word_out);
+    for (int delay = 0; delay < LATENCY_SCAN; delay++) begin
+        if (core_high_run >= delay + 7 && core_edge - delay >= 8) begin
+            if (word_out !== input_history[(core_edge - delay) % HISTORY])
+                latency_misses[delay]++;
+            else if (word_out != '0)
+                latency_hits[delay]++;
+        end
+    end
+endtask
+
+always @(posedge core_clk) begin
+    logic [54:0] word_in;
+    logic [54:0] word_out;
+
+    word_in = {smp_in_ctx, smp_in_eos, smp_in_sos, smp_in_b, smp_in_a};
+    word_out = {smp_out_ctx, smp_out_eos, smp_out_sos, smp_out_b, smp_out_a};
+    input_history[core_edge % HISTORY] = word_in;
+    core_reset_history[core_edge % HISTORY] = core_rst_n;
+    if (core_rst_n)
+        core_high_run++;
+    else
+        core_high_run = 0;
+    check_east_port(word_out);
+    scan_sample_latency(word_out);
+    core_edge++;
+
+    if (samples_running) begin
+        sample_now++;
+        drive_sample(sample_now);
+        if (sample_now < sample_count && samples[sample_now][49] && end_count < MAX_ENDS) begin
+            end_time[end_count] = $realtime + core_period;
+            end_count++;
+        end
+    end
+end
+
+// PACKET OUTPUT
+function automatic int packet_length(input logic [31:0] header);
+    case (header[31:28])
+        4'hA: return int'(header[27:24]) + 1;
+        4'hB: return 5;
+        4'hC: return 3;
+        4'hE: return 1;
+        default: return 0;
+    endcase
+endfunction
+
+function automatic bit word_accepted(input logic [31:0] value, input logic [31:0] expected,
+                                     input bit record, input int index);
+    if (value == expected)
+        return 1'b1;
+    for (int entry = 0; entry < alternate_count; entry++)
+        if (alternates[entry][48] == record && int'(alternates[entry][47:32]) == index
+            && alternates[entry][31:0] == value)
+            return 1'b1;
+    return 1'b0;
+endfunction
+
+// A cut READ may execute or not, so its response is checked for form only.
+// The generator never reuses a cut READ's header in a compared READ.
+function automatic bit cut_response(input logic [31:0] header);
+    logic [63:0] entry;
+    bit start;
+    if (header[31:28] != 4'hA)
+        return 1'b0;
+    start = 1'b1;
+    for (int index = 1; index < request_total; index++) begin
+        entry = request_entry(index);
+        if (start && entry[33] && entry[31:28] == OP_READ && entry[27:0] == header[27:0])
+            return 1'b1;
+        start = entry[32];
+    end
+    return 1'b0;
+endfunction
+
+task automatic compare_record();
+    int base;
+    int sequence_number;
+    int cycles;
+
+    if (record_index >= record_count) begin
+        mismatch($sformatf("unexpected estimate record %08x %08x %08x",
+                           out_words[0], out_words[1], out_words[2]));
+        return;
+    end
+    base = 3 * record_index;
+    for (int word = 0; word < 3; word++)
+        if (!word_accepted(out_words[word], estimates[base + word][31:0], 1'b1, base + word))
+            mismatch($sformatf("estimate record %0d word %0d is %08x, expected %08x",
+                               record_index, word, out_words[word], estimates[base + word][31:0]));
+    record_index++;
+
+    if (measure_latency) begin
+        sequence_number = int'(out_words[0][15:0]);
+        if (sequence_number >= end_count) begin
+            mismatch($sformatf("record sequence number %0d has no end word", sequence_number));
+        end else begin
+            cycles = int'($ceil((out_header_time - end_time[sequence_number]) / core_period));
+            if (cycles > worst_estimate_latency)
+                worst_estimate_latency = cycles;
+        end
+    end
+endtask
+
+task automatic compare_response();
+    int length;
+
+    if (cut_response(out_words[0])) begin
+        responses_uncompared++;
+        return;
+    end
+    if (probe_pending) begin
+        probe_pending = 1'b0;
+        if (out_position != 3 || out_words[0] != 32'hA200_0000 || out_words[1] != ID_VALUE
+            || out_words[2] != param_value(tile_lags))
+            mismatch($sformatf("ID and PARAM read as %08x %08x %08x, expected A2000000 %08x %08x",
+                               out_words[0], out_words[1], out_words[2], ID_VALUE,
+                               param_value(tile_lags)));
+        return;
+    end
+    if (response_index >= response_total) begin
+        mismatch($sformatf("unexpected packet with header %08x, %0d words", out_words[0],
+                           out_position));
+        return;
+    end
+    length = 1;
+    while (!responses[response_index + length - 1][32])
+        length++;
+    if (length != out_position)
+        mismatch($sformatf("response %08x has %0d words, expected %08x with %0d", out_words[0],
+                           out_position, responses[response_index][31:0], length));
+    for (int word = 0; word < length && word < out_position; word++)
+        if (!word_accepted(out_words[word], responses[response_index + word][31:0], 1'b0,
+                           response_index + word))
+            mismatch($sformatf("response word %0d (word %0d of header %08x) is %08x, expected %08x",
+                               response_index + word, word, out_words[0], out_words[word],
+                               responses[response_index + word][31:0]));
+    response_index += length;
+endtask
+
+task automatic finish_packet();
+    if (out_words[0][31:28] == 4'hC)
+        compare_record();
+    else
+        compare_response();
+endtask
+
+// Packets are judged from the header's LEN, so a packet that runs into
+// another one shows as a misplaced last.
+task automatic collect_output();
+    if (!fab_rst_n) begin
+        out_position = 0;
+        out_header_seen = 1'b0;
+        return;
+    end
+    if (out_position > 0 && !pkt_out_valid)
+        mismatch($sformatf("pkt_out_valid low inside a packet, after word %0d", out_position));
+    if (pkt_out_valid && out_position == 0 && !out_header_seen) begin
+        out_header_seen = 1'b1;
+        out_header_time = $realtime;
+    end
+    if (!(pkt_out_valid && pkt_out_ready))
+        return;
+
+    if (out_position == 0) begin
+        out_length = packet_length(pkt_out_data);
+        if (out_length == 0)
+            mismatch($sformatf("packet header %08x has an unknown type", pkt_out_data));
+        else if ((pkt_out_data[31:28] == 4'hA && pkt_out_data[27:24] == 4'h0)
+                 || (pkt_out_data[31:28] == 4'hB && pkt_out_data[27:24] != 4'h4)
+                 || (pkt_out_data[31:28] == 4'hC && pkt_out_data[27:24] != 4'h2)
+                 || (pkt_out_data[31:28] == 4'hE && pkt_out_data[27:24] != 4'h0))
+            mismatch($sformatf("packet header %08x has a wrong LEN for its type", pkt_out_data));
+    end
+    out_words[out_position] = pkt_out_data;
+    out_position++;
+    if (pkt_out_last && out_position != out_length)
+        mismatch($sformatf("last on word %0d of a packet with header %08x", out_position,
+                           out_words[0]));
+    if (!pkt_out_last && out_position == out_length)
+        mismatch($sformatf("no last on word %0d of a packet with header %08x", out_position,
+                           out_words[0]));
+    if (!pkt_out_last && out_position == 16) begin
+        mismatch($sformatf("packet with header %08x runs past 16 words", out_words[0]));
+        out_position = 0;
+        out_header_seen = 1'b0;
+        return;
+    end
+    if (pkt_out_last) begin
+        finish_packet();
+        out_position = 0;
+        out_header_seen = 1'b0;
+    end
+endtask
+
+out_held: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
+    pkt_out_valid && !pkt_out_ready |=> pkt_out_valid && $stable(pkt_out_data) && $stable(pkt_out_last))
+    else mismatch("pkt_out word withdrawn or changed before it was taken");
+
+// The fabric side must hold the port shut once its own reset has arrived.
+task automatic check_port_closed();
+    if (fab_reset_history[6:1] == 6'b0 && (pkt_in_ready || pkt_out_valid))
+        mismatch($sformatf("pkt_in_ready %0b, pkt_out_valid %0b during fab_rst_n", pkt_in_ready,
+                           pkt_out_valid));
+endtask
+
+// CUT ALIGNMENT
+task automatic update_cut_stage();
+    if (cut_stage == 1 && cut_outgoing && cut_read_taken)
+        cut_stage = 2;
+    if (cut_stage == 1 && !cut_outgoing) begin
+        cut_stage = 3;
+        cut_start = fab_edge;
+    end
+    if (cut_stage == 2 && out_header_seen && out_position == 0) begin
+        cut_stage = 3;
+        cut_start = fab_edge;
+        receiver_stall_active = 1'b1;
+        receiver_stall_start = fab_edge;
+    end
+endtask
+
+// A cut response is taken in cycle 1 and then stalled for CUT_STALL cycles.
+task automatic drive_out_ready();
+    bit value;
+    int cycle;
+
+    case (pattern)
+        1: value = next_random() % 2 == 1;
+        2: value = !(sample_now >= stall_start && sample_now < stall_end);
+        default: value = 1'b1;
+    endcase
+    if (((cut_stage == 1 && cut_read_offered) || cut_stage == 2) && out_position == 0)
+        value = 1'b0;
+    if (receiver_stall_active) begin
+        cycle = fab_edge - receiver_stall_start + 1;
+        if (cycle == 1)
+            value = 1'b1;
+        else if (cycle <= CUT_STALL + 1)
+            value = 1'b0;
+        else
+            receiver_stall_active = 1'b0;
+    end
+    pkt_out_ready <= value;
+endtask
+
+// PACKET INPUT
+// A packet marked "after reset" belongs to the reset whose cut group it
+// follows, or to the reset named by its cycle field when that is set.
+function automatic bit after_reset_served(input logic [63:0] entry);
+    int owner;
+    owner = group_reset;
+    if (entry[63:40] != '0) begin
+        owner = -1;
+        for (int index = 0; index < reset_count; index++)
+            if (int'(resets[index][23:0]) <= int'(entry[63:40]))
+                owner = index;
+    end
+    return owner >= 0 && resets_done > owner;
+endfunction
+
+function automatic bit header_allowed(input logic [63:0] entry);
+    if (entry[33])
+        return (cut_stage == 1 && !cut_read_offered) || cut_stage == 3;
+    if (entry[34])
+        return after_reset_served(entry);
+    return sample_now >= int'(entry[63:40]);
+endfunction
+
+task automatic drive_request();
+    logic [63:0] entry;
+    bit taken;
+
+    taken = pkt_in_valid && pkt_in_ready;
+    if (taken) begin
+        entry = request_entry(request_index);
+        if (request_index == packet_start) begin
+            if (entry[33] && (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS))
+                cut_read_taken = 1'b1;
+        end
+        if (entry[33] && cut_stage == 3 && request_index == packet_start + 1 && !entry[32])
+            pause_left = CUT_STALL;
+        request_index++;
+        if (entry[32])
+            packet_start = request_index;
+    end
+
+    // A fab reset also resets the peer, which drops its packet.
+    if (!fab_rst_n) begin
+        if (request_index != packet_start) begin
+            while (request_index < request_total && !request_entry(request_index)[32])
+                request_index++;
+            request_index++;
+            packet_start = request_index;
+        end
+        pause_left = 0;
+        pkt_in_valid <= 1'b0;
+        return;
+    end
+
+    if (pkt_in_valid && !taken)
+        return;
+    if (request_index >= request_total || pause_left > 0) begin
+        if (pause_left > 0)
+            pause_left--;
+        pkt_in_valid <= 1'b0;
+        return;
+    end
+
+    entry = request_entry(request_index);
+    if (request_index == packet_start) begin
+        if (!entry[33] && cut_stage == 3 && cut_reset_released)
+            cut_stage = 0;
+        if (!header_allowed(entry)) begin
+            pkt_in_valid <= 1'b0;
+            return;
+        end
+        if (entry[33] && (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS))
+            cut_read_offered = 1'b1;
+    end else if (pattern == 1 && next_random() % 4 == 0) begin
+        pkt_in_valid <= 1'b0;
+        return;
+    end
+    pkt_in_data <= entry[31:0];
+    pkt_in_last <= entry[32];
+    pkt_in_valid <= 1'b1;
+endtask
+
+always @(posedge fab_clk) begin
+    fab_reset_history = {fab_reset_history[6:0], fab_rst_n};
+    check_port_closed();
+    collect_output();
+    update_cut_stage();
+    drive_out_ready();
+    drive_request();
+    fab_edge++;
+end
+
+// RESETS
+function automatic string transfer_state();
+    string text;
+    if (request_index == packet_start)
+        text = "pkt_in between packets";
+    else if (pause_left > 0)
+        text = $sformatf("pkt_in paused after word %0d", request_index - packet_start);
+    else
+        text = $sformatf("pkt_in after word %0d", request_index - packet_start);
+    if (out_position > 0 && !pkt_out_ready)
+        text = {text, $sformatf(", pkt_out stalled after word %0d of %0d", out_position, out_length)};
+    else if (out_position > 0)
+        text = {text, $sformatf(", pkt_out after word %0d of %0d", out_position, out_length)};
+    else if (out_header_seen)
+        text = {text, ", pkt_out header waiting"};
+    else
+        text = {text, ", pkt_out idle"};
+    return text;
+endfunction
+
+// The cut group of a reset is the run of may-be-cut packets that the
+// generator placed next to the reset's sample cycle.
+task automatic look_ahead_cut(input int cycle, output bit has_cut, output bit has_read,
+                              output bit read_first, output int earliest);
+    int index;
+    logic [63:0] entry;
+
+    has_cut = 1'b0;
+    has_read = 1'b0;
+    read_first = 1'b0;
+    earliest = 0;
+    index = packet_start;
+    while (index < request_total && !request_entry(index)[33]) begin
+        entry = request_entry(index);
+        if (entry[34] || int'(entry[63:40]) > cycle + CUT_REACH)
+            return;
+        while (index < request_total && !request_entry(index)[32])
+            index++;
+        index++;
+    end
+    if (index >= request_total || int'(request_entry(index)[63:40]) > cycle + CUT_REACH)
+        return;
+    earliest = int'(request_entry(index)[63:40]);
+    while (index < request_total && request_entry(index)[33]) begin
+        entry = request_entry(index);
+        if (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS) begin
+            read_first = !has_cut;
+            has_read = 1'b1;
+        end
+        has_cut = 1'b1;
+        while (index < request_total && !request_entry(index)[32])
+            index++;
+        index++;
+    end
+endtask
+
+// Cut groups are aligned to the transfer they cut, alternately an incoming
+// packet (from its header offer) and an outgoing one (from its header), and
+// the reset is asserted a swept number of fab cycles later.
+task automatic apply_resets();
+    logic [63:0] entry;
+    int kind;
+    int offset;
+    int waited;
+    int earliest;
+    bit has_cut;
+    bit has_read;
+    bit read_first;
+    bit outgoing;
+    string names [0:2];
+
+    names[0] = "core_rst_n";
+    names[1] = "fab_rst_n";
+    names[2] = "core_rst_n and fab_rst_n";
+    for (int index = 0; index < reset_count; index++) begin
+        entry = resets[index][63:0];
+        kind = entry[33] ? (entry[32] ? 2 : 1) : 0;
+        if ((entry[32] && entry[47:40] < 8'd16) || (entry[33] && entry[55:48] < 8'd8))
+            mismatch($sformatf("reset %0d is shorter than the specified minimum", index));
+
+        while (sample_now < int'(entry[23:0]))
+            @(negedge core_clk);
+        look_ahead_cut(int'(entry[23:0]), has_cut, has_read, read_first, earliest);
+        while (sample_now < earliest)
+            @(negedge core_clk);
+        group_reset = index;
+
+        offset = -1;
+        if (has_cut) begin
+            outgoing = has_read && (read_first || kind_count[kind] % 2 == 1);
+            offset = (kind_count[kind] / (has_read && !read_first ? 2 : 1)) % CUT_SPAN;
+            cut_outgoing = outgoing;
+            cut_read_offered = 1'b0;
+            cut_read_taken = 1'b0;
+            cut_reset_released = 1'b0;
+            cut_stage = 1;
+            waited = 0;
+            while (cut_stage != 3 && waited < CUT_TIMEOUT) begin
+                @(negedge fab_clk);
+                waited++;
+            end
+            if (cut_stage != 3) begin
+                $display("%s reset %0d: no cut transfer seen, applied unaligned", now_text(), index);
+                cut_stage = 3;
+                cut_start = fab_edge;
+            end
+            while (fab_edge <= cut_start + offset)
+                @(negedge fab_clk);
+            #(fab_period * real'(next_random() % 1000) / 2000.0);
+            if (outgoing)
+                outgoing_offsets[kind] |= 1 << offset;
+            else
+                incoming_offsets[kind] |= 1 << offset;
+        end
+        kind_count[kind]++;
+
+        $display("%s reset %0d: %s at sample cycle %0d, %s cut cycle %0d, %s", now_text(), index,
+                 names[kind], sample_now, !has_cut ? "no" : outgoing ? "outgoing" : "incoming",
+                 offset, transfer_state());
+        if (entry[32])
+            core_rst_n = 1'b0;
+        if (entry[33])
+            fab_rst_n = 1'b0;
+        fork
+            if (entry[32]) begin
+                repeat (int'(entry[47:40]))
+                    @(posedge core_clk);
+                @(negedge core_clk);
+                core_rst_n = 1'b1;
+            end
+            if (entry[33]) begin
+                repeat (int'(entry[55:48]))
+                    @(posedge fab_clk);
+                @(negedge fab_clk);
+                fab_rst_n = 1'b1;
+            end
+        join
+        resets_done++;
+        cut_reset_released = 1'b1;
+    end
+    resets_finished = 1'b1;
+endtask
+
+// RUN
+function automatic bit run_complete();
+    return request_index >= request_total && resets_finished && !probe_pending
+        && record_index >= record_count && response_index >= response_total;
+endfunction
+
+task automatic final_checks();
+    int latency;
+
+    if (request_index < request_total)
+        mismatch($sformatf("%0d of %0d request words taken", request_index, request_total));
+    if (probe_pending)
+        mismatch("no response to the ID and PARAM read");
+    if (record_index < record_count)
+        mismatch($sformatf("%0d of %0d estimate records received", record_index, record_count));
+    if (response_index < response_total)
+        mismatch($sformatf("%0d of %0d response words received", response_index, response_total));
+
+    latency = -1;
+    for (int delay = LATENCY_SCAN - 1; delay >= 0; delay--)
+        if (latency_misses[delay] == 0 && latency_hits[delay] > 0)
+            latency = delay;
+    if (latency != LATENCY)
+        mismatch($sformatf("sample latency measured as %0d cycles", latency));
+
+    if (reset_count > 0)
+        for (int kind = 0; kind < 3; kind++)
+            if (kind_count[kind] > 0)
+                $display("%0d resets of kind %0d, cut cycles hit: incoming %03x, outgoing %03x",
+                         kind_count[kind], kind, incoming_offsets[kind], outgoing_offsets[kind]);
+    if (responses_uncompared > 0)
+        $display("%0d responses to cut requests checked by form only", responses_uncompared);
+    $display("run %s: %0d samples, %0d request words, %0d records, %0d response words",
+             test_name, sample_count, request_total - 1, record_index, response_index);
+
+    if (measure_latency) begin
+        if (worst_estimate_latency < 0)
+            mismatch("no estimate latency measured");
+        else if (worst_estimate_latency > ESTIMATE_LIMIT)
+            mismatch($sformatf("estimate latency %0d cycles exceeds %0d", worst_estimate_latency,
+                               ESTIMATE_LIMIT));
+        $display("FIGURE estimate_latency_cycles %0d", worst_estimate_latency);
+        $display("FIGURE sample_latency_cycles %0d", latency);
+    end
+endtask
+
+initial begin
+    int seed;
+    int drain_start;
+    real watchdog_ns;
+
+    foreach (latency_hits[i]) begin
+        latency_hits[i] = 0;
+        latency_misses[i] = 0;
+    end
+    foreach (input_history[i]) begin
+        input_history[i] = '0;
+        core_reset_history[i] = 1'b0;
+    end
+    foreach (kind_count[i]) begin
+        kind_count[i] = 0;
+        incoming_offsets[i] = 0;
+        outgoing_offsets[i] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+        setup_failure("no +test= given");
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (core_period < 0.1 || core_period > 100.0)
+        setup_failure("+period_ns out of range");
+    load_vectors();
+    seed = int'(info[10][31:0]);
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) ^ 32'h9e37_79b9;
+    if (random_state == 0)
+        random_state = 32'h1;
+    measure_latency = test_name == "workload";
+    $display("run %s: core_clk %0.4f ns, fab_clk %0.3f ns, pattern %0d, TILE_LAGS %0d, seed %0d",
+             test_name, core_period, fab_period, pattern, tile_lags, seed);
+
+    // CLOCKS AND WATCHDOG
+    fork
+        forever
+            #(core_period / 2.0) core_clk = ~core_clk;
+        begin
+            #(0.37);
+            forever
+                #(fab_period / 2.0) fab_clk = ~fab_clk;
+        end
+    join_none
+    watchdog_ns = (real'(sample_count + DRAIN_CYCLES + 1000) + 400.0 * real'(reset_count))
+                  * core_period + 400.0 * fab_period;
+    fork
+        begin
+            #(watchdog_ns);
+            mismatch($sformatf("watchdog expired; requests %0d of %0d, records %0d of %0d, responses %0d of %0d",
+                               request_index, request_total, record_index, record_count,
+                               response_index, response_total));
+            end_run();
+        end
+    join_none
+
+    // POWER-ON RESET
+    repeat (40)
+        @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    repeat (19)
+        @(posedge core_clk);
+    @(negedge core_clk);
+    samples_running = 1'b1;
+
+    // TRAFFIC
+    fork
+        apply_resets();
+    join_none
+    while (sample_now < sample_count)
+        @(negedge core_clk);
+    drain_start = core_edge;
+    while (!run_complete() && core_edge - drain_start < DRAIN_CYCLES)
+        @(negedge core_clk);
+    repeat (200)
+        @(negedge fab_clk);
+
+    final_checks();
+    end_run();
+end
+
+endmodule
