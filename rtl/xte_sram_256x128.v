@@ -1,0 +1,31 @@
+// Running bank SRAM with registered read data.
+module xte_sram_256x128 (
+    input          clk,
+    input          enable,
+    input          write,
+    input  [7:0]   address,
+    input  [127:0] write_data,
+    output [127:0] read_data
+);
+
+wire [127:0] macro_data;
+reg  [127:0] read_register;
+
+fakeram_256x128 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+);
+
+// READ DATA REGISTER
+// Loaded every cycle, because callers take the data only in their rvalid cycle
+// and an enable would cost a multiplexer on every bit.
+always @(posedge clk)
+    read_register <= macro_data;
+
+assign read_data = read_register;
+
+endmodule
