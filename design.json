@@ -8,11 +8,16 @@
     "rtl/xte_sram_256x128.v",
     "rtl/xte_sram_256x32.v",
     "rtl/xte_feeder.v",
+    "rtl/xte_tile_counter_row.v",
+    "rtl/xte_tile_counter_level.v",
+    "rtl/xte_tile_product_sum.v",
     "rtl/xte_tile.v",
     "rtl/xte_output.v",
     "rtl/xte_drain.v",
     "rtl/xte_banks.v",
     "rtl/xte_average.v",
+    "rtl/xte_solver_mac.v",
+    "rtl/xte_solver_divider.v",
     "rtl/xte_solver.v",
     "rtl/xte_async_fifo.v",
     "rtl/xte_packet_fabric.v",

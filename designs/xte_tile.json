@@ -2,6 +2,9 @@
   "top": "xte_tile",
   "files": [
     "rtl/xte_clock_gate.v",
+    "rtl/xte_tile_counter_row.v",
+    "rtl/xte_tile_counter_level.v",
+    "rtl/xte_tile_product_sum.v",
     "rtl/xte_tile.v"
   ],
   "inc": [],
@@ -30,6 +33,8 @@
       "rtl/xte_drain.v",
       "rtl/xte_banks.v",
       "rtl/xte_average.v",
+      "rtl/xte_solver_mac.v",
+      "rtl/xte_solver_divider.v",
       "rtl/xte_solver.v",
       "rtl/xte_async_fifo.v",
       "rtl/xte_packet_fabric.v",

@@ -1,6 +1,6 @@
 // Drain of the tile results into the snapshot ring, with the snapshot port arbiter.
 module xte_drain #(
-    parameter TILE_LAGS = 4
+    parameter TILE_LAGS = 5
 ) (
     input                     core_clk,
     input                     rst_n,

@@ -10,6 +10,7 @@ module xte_sram_256x128 (
 
 wire [127:0] macro_data;
 reg  [127:0] read_register;
+reg          read_issued;
 
 fakeram_256x128 u_macro (
     .rd_out  (macro_data),
@@ -21,10 +22,14 @@ fakeram_256x128 u_macro (
 );
 
 // READ DATA REGISTER
-// Loaded every cycle, because callers take the data only in their rvalid cycle
-// and an enable would cost a multiplexer on every bit.
+// Held between reads, because callers may take a word over several cycles.
 always @(posedge clk)
-    read_register <= macro_data;
+    read_issued <= enable & ~write;
+
+always @(posedge clk) begin
+    if (read_issued)
+        read_register <= macro_data;
+end
 
 assign read_data = read_register;
 

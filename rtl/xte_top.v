@@ -1,6 +1,6 @@
 // Top level with the tile row, the sample path and the shared units.
 module xte_top #(
-    parameter TILE_LAGS = 4
+    parameter TILE_LAGS = 5
 ) (
     input         core_clk,
     input         fab_clk,
@@ -152,9 +152,9 @@ xte_feeder u_feeder (
     .count_overlong   (count_overlong)
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_0 (
+// The hardened tile is placed with its own default TILE_LAGS, which must equal
+// this module's, so it takes no parameter here.
+xte_tile u_tile_0 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[0]),
     .thru_in_a    (thru_a[23:0]),
@@ -186,9 +186,7 @@ xte_tile #(
     .scan_out     (tile_scan[3:0])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_1 (
+xte_tile u_tile_1 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[1]),
     .thru_in_a    (thru_a[47:24]),
@@ -220,9 +218,7 @@ xte_tile #(
     .scan_out     (tile_scan[7:4])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_2 (
+xte_tile u_tile_2 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[2]),
     .thru_in_a    (thru_a[71:48]),
@@ -254,9 +250,7 @@ xte_tile #(
     .scan_out     (tile_scan[11:8])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_3 (
+xte_tile u_tile_3 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[3]),
     .thru_in_a    (thru_a[95:72]),
@@ -288,9 +282,7 @@ xte_tile #(
     .scan_out     (tile_scan[15:12])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_4 (
+xte_tile u_tile_4 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[4]),
     .thru_in_a    (thru_a[119:96]),
@@ -322,9 +314,7 @@ xte_tile #(
     .scan_out     (tile_scan[19:16])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_5 (
+xte_tile u_tile_5 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[5]),
     .thru_in_a    (thru_a[143:120]),
@@ -356,9 +346,7 @@ xte_tile #(
     .scan_out     (tile_scan[23:20])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_6 (
+xte_tile u_tile_6 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[6]),
     .thru_in_a    (thru_a[167:144]),
@@ -390,9 +378,7 @@ xte_tile #(
     .scan_out     (tile_scan[27:24])
 );
 
-xte_tile #(
-    .TILE_LAGS (TILE_LAGS)
-) u_tile_7 (
+xte_tile u_tile_7 (
     .core_clk     (core_clk),
     .rst_n        (tile_rst_n[7]),
     .thru_in_a    (thru_a[191:168]),

@@ -98,6 +98,9 @@ initial
     for (int a = 0; a < (1 << ADDRESS_BITS); a++)
         model[a] = 'x;
 
+logic [WIDTH-1:0]        last_read;
+logic                    any_read = 1'b0;
+
 // The request presented in cycle g is in the request register in g + 1.
 always @(posedge clk) begin
     int pick;
@@ -122,15 +125,16 @@ always @(posedge clk) begin
     request_data <= data;
 end
 
-// read data is defined only in the cycle the caller takes it
 always @(negedge clk) begin
     if (expect_valid[1]) begin
+        last_read = expect_data[2];
+        any_read = 1'b1;
         reads++;
-        if (read_data !== expect_data[2]) begin
-            errors++;
-            if (errors < 10)
-                $display("ERROR: %0d-bit wrapper read %h expected %h", WIDTH, read_data, expect_data[2]);
-        end
+    end
+    if (any_read && read_data !== last_read) begin
+        errors++;
+        if (errors < 10)
+            $display("ERROR: %0d-bit wrapper read %h expected %h", WIDTH, read_data, last_read);
     end
 end
 
