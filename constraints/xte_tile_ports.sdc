@@ -15,6 +15,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set period [get_property [get_clocks core_clk] period]
 set_input_delay {*}$outside -max [expr {0.45 * $period}] $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
+set_input_delay {*}$outside -min 20 $tile_inputs
 set_output_delay {*}$outside -max [expr {0.65 * $period}] $tile_outputs
-set_output_delay {*}$outside -min 0 $tile_outputs
+set_output_delay {*}$outside -min -20 $tile_outputs

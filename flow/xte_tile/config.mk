@@ -6,7 +6,7 @@ export DESIGN_NAME = xte_tile
 export DESIGN_NICKNAME = xte_tile
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(XTE_ROOT)/rtl/xte_tile*.v)) $(XTE_ROOT)/rtl/xte_clock_gate.v
-export SDC_FILE = $(XTE_ROOT)/constraints/xte_tile_func.sdc
+export SDC_FILE = $(XTE_ROOT)/constraints/xte_tile_flow.sdc
 export XTE_SDC = $(SDC_FILE)
 
 # CORNERS
@@ -20,8 +20,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export DIE_AREA = 0 0 46.008 92.88
-export CORE_AREA = 0.540 0.540 45.468 92.340
+export PRE_FLOORPLAN_TCL = $(XTE_TILE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(XTE_TILE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(XTE_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(XTE_TILE_DIR)/pdn.tcl
@@ -32,6 +31,7 @@ export PRE_GLOBAL_PLACE_TCL = $(XTE_TILE_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(XTE_TILE_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(XTE_ROOT)/flow/common/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XTE_ROOT)/flow/common/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -25,8 +25,8 @@ foreach bterm [$block getBTerms] {
   lappend streams [list [dict get $ranks $stream] $bus $bit $name $twin]
 }
 set streams [lsort -integer -index 2 $streams]
-set streams [lsort -stable -index 1 $streams]
-set streams [lsort -stable -integer -index 0 $streams]
+set streams [lsort -index 1 $streams]
+set streams [lsort -integer -index 0 $streams]
 
 set stream_count [llength $streams]
 set index 0

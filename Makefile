@@ -1,0 +1,46 @@
+PYTHON ?= python3
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+.PHONY: check cases model-test unit bench-top bench-tile early floorplan-check signoff views
+
+# CI
+check: model-test cases-check unit bench-top bench-tile tile-place early floorplan-check
+
+# MODEL AND VECTORS
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases_check
+	$(PYTHON) model/generate_cases.py --out build/cases_check
+	diff -r tests/cases build/cases_check
+
+# UNIT TESTS
+unit:
+	sh tb/unit/run.sh
+
+# SIGNOFF, FUNCTION
+bench-top:
+	$(SIGNOFF) run signoff/xte_top.toml --only lock,design,bench,mutants --out build/signoff_ci/xte_top
+
+bench-tile:
+	$(SIGNOFF) run signoff/xte_tile.toml --only lock,design,bench,mutants --out build/signoff_ci/xte_tile
+
+# SIGNOFF, EARLY
+early: tile-place
+	$(SIGNOFF) run signoff/xte_tile.toml --early build/flow_tile/xte_tile_placed.odb --out build/signoff_ci/xte_tile_early
+	$(SIGNOFF) run signoff/xte_top.toml --early build/flow_top/results/asap7/xte_top/base/1_2_yosys.v --out build/signoff_ci/xte_top_early
+
+floorplan-check: tile-place
+	sh scripts/check_floorplan.sh build/flow_tile/xte_tile_placed.odb
+
+# FULL SIGNOFF
+signoff:
+	$(SIGNOFF) run signoff/xte_tile.toml --out build/signoff/xte_tile
+	$(SIGNOFF) run signoff/xte_top.toml --out build/signoff/xte_top

@@ -1,0 +1,36 @@
+FLOW_HOME ?= /opt/orfs/flow
+XTE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, which has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = cd $(XTE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) XTE_ROOT=$(XTE_ROOT) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# TILE
+TILE_WORK = $(XTE_ROOT)/build/flow_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/xte_tile/base
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_tile/config.mk WORK_HOME=$(TILE_WORK)
+
+.PHONY: tile-synth tile-place tile-cts tile-route tile-final tile-views
+
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-place:
+	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed \
+		XTE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb XTE_SDC=constraints/xte_tile_flow.sdc XTE_CHECK_DIR=$(TILE_WORK)
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_WORK)/xte_tile_placed.odb
+
+tile-cts:
+	$(TILE_ORFS) cts
+
+tile-route:
+	$(TILE_ORFS) route
+
+tile-final:
+	$(TILE_ORFS) finish
