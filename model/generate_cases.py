@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import sys
 
@@ -14,6 +15,8 @@ CORE_PERIOD_PS = 888.8
 FAB_PERIOD_PS = 2500
 FAB = FAB_PERIOD_PS / CORE_PERIOD_PS
 
+TILE_LAGS = 5
+
 CORE_RESET_CYCLES = 16
 FAB_RESET_CYCLES = 8
 
@@ -22,17 +25,31 @@ FAB_RESET_CYCLES = 8
 # 400 cycles, because the testbench may hold it back to line it up with the
 # transfer it cuts, and the synchronizers and port handshake follow.
 SECTOR_WINDOW = 1000
+CLEAR = SECTOR_WINDOW + 10
 QUEUED_SOLVE = 600
 LATCH_GUARD = 8
 FRAMING_WINDOW = 40
 COMMIT_WINDOW = 400
 RESET_WINDOW = 400
 HISTORY_GUARD = 100
-SYNC = 3 * FAB
 
 PATTERN_READY = 0
 PATTERN_TOGGLE = 1
 PATTERN_STALL = 2
+
+# Port pace. A request window runs from the earliest the parser can see the
+# header (words offered one a fab cycle) to the latest it can have finished,
+# with every word taking WORD_FAB fab cycles on either side of the port and
+# CORE_WORD core cycles at the parser. Pattern 1 toggles ready and valid too.
+WORD_FAB = {PATTERN_READY: 3, PATTERN_TOGGLE: 4, PATTERN_STALL: 3}
+CORE_WORD = 4
+SYNC_FAST = 2
+SYNC_SLOW = 3 * FAB + 4
+REOPEN_FAST = 10 * FAB
+REOPEN_SLOW = 100 + 30 * FAB
+RECORD_DELAY = 450
+
+RACE_PHASES = ("before", "between", "after")
 
 # SIGNALS
 
@@ -179,6 +196,17 @@ def write_span(address, values):
     return packets
 
 
+def spans(values):
+    """Runs of consecutive values as (first, last) pairs."""
+    runs = []
+    for value in values:
+        if runs and value == runs[-1][1] + 1:
+            runs[-1][1] = value
+        else:
+            runs.append([value, value])
+    return [tuple(run) for run in runs]
+
+
 def bank_address(kind, word, lane=0):
     return xm.BANK_BASE + kind * xm.BANK_STRIDE + word * 4 + lane
 
@@ -188,36 +216,44 @@ def snapshot_address(word, lane=0):
 
 
 def read_classes(address):
+    """Model events a read of this address must keep clear of."""
     region = xm.region_of(address)
-    if region is None:
+    if region is None or region[0] == "templates":
         return set()
-    if region[0] in ("bank", "snapshot"):
+    if region[0] == "bank":
+        return {"average", "solve"}
+    if region[0] == "snapshot":
         return {"sector"}
-    if region[0] == "templates":
-        return set()
     offset = address - xm.REGISTER_BASE
-    if offset in (xm.REG_VALID,) or xm.REG_STATUS + 2 <= offset < xm.REG_STATUS + 4:
-        return {"sector"}
+    if offset == xm.REG_VALID:
+        return {"average"}
     if offset == xm.REG_STATE:
-        return {"sector", "commit"}
+        return {"sector", "average", "solve", "commit"}
     if xm.REG_STATUS <= offset < xm.REG_STATUS + 2:
         return {"sector", "framing"}
+    if xm.REG_STATUS + 2 <= offset < xm.REG_STATUS + 4:
+        return {"sector", "average"}
     if xm.REG_SLOT <= offset < xm.REG_SLOT + 32:
-        return {"sector"}
+        return {"sector", "average"}
     return set()
 
 
 def write_classes(address):
+    """Model events a write of this address must keep clear of."""
     region = xm.region_of(address)
     if region is None or region[0] == "snapshot":
         return set()
-    if region[0] in ("bank", "templates"):
-        return {"sector"}
+    if region[0] == "bank":
+        return {"average", "solve"}
+    if region[0] == "templates":
+        return {"solve"}
     offset = address - xm.REGISTER_BASE
     if offset in (xm.REG_CTRL, xm.REG_MAX_LEN) or xm.REG_SKEW <= offset < xm.REG_SKEW + 32:
         return {"latch"}
-    if offset in (xm.REG_TRIM, xm.REG_COMMIT, xm.REG_VALID_CLEAR):
-        return {"sector"}
+    if offset in (xm.REG_TRIM, xm.REG_COMMIT):
+        return {"solve"}
+    if offset == xm.REG_VALID_CLEAR:
+        return {"average"}
     return set()
 
 
@@ -234,7 +270,7 @@ def packet_classes(words):
             if xm.region_of(address + index) == region:
                 classes |= read_classes(address + index)
     elif opcode == xm.OP_STATUS and not data:
-        classes |= {"sector", "framing"}
+        classes |= {"sector", "average", "framing"}
     elif opcode == xm.OP_WRITE:
         region = xm.region_of(address)
         for index in range(min(length, len(data))):
@@ -260,11 +296,12 @@ def response_length(words):
 # RUN
 
 class Packet:
-    def __init__(self, words, earliest, cut=False, after_reset=False):
+    def __init__(self, words, earliest, cut=False, after_reset=False, race=None):
         self.words = words
         self.earliest = earliest
         self.cut = cut
         self.after_reset = after_reset
+        self.race = race  # end word of the averaging update this packet may meet
         self.window = None
         self.classes = packet_classes(words)
 
@@ -333,24 +370,28 @@ class Run:
 
     # REQUESTS
 
-    def send(self, words, at=None, cut=False, after_reset=False):
+    def send(self, words, at=None, cut=False, after_reset=False, race=None):
         earliest = self.cycle if at is None else at
-        self.packets.append(Packet(words, int(earliest), cut, after_reset))
+        self.packets.append(Packet(words, int(earliest), cut, after_reset, race))
 
-    def send_all(self, packets, at=None):
+    def send_all(self, packets, at=None, race=None):
         for index, words in enumerate(packets):
-            self.send(words, at if index == 0 else 0)
+            self.send(words, at if index == 0 else 0, race=race)
 
-    def setup(self, contexts, trim=None, extra_templates=None):
-        table = [skew_entry(context) if context in contexts else 0 for context in range(32)]
-        self.send_all(write_span(xm.REG_SKEW, table), at=0)
+    def setup(self, contexts, trim=None, extra_templates=None, max_len=None, commit=True):
+        for first, last in spans(sorted(contexts)):
+            values = [skew_entry(context) for context in range(first, last + 1)]
+            self.send_all(write_span(xm.REG_SKEW + first, values), at=0)
+        if max_len is not None:
+            self.send(xm.write_packet(xm.REG_MAX_LEN, [max_len]), at=0)
         if trim is not None:
             self.send(xm.write_packet(xm.REG_TRIM, [trim]), at=0)
         self.load_templates(self.templates, self.profile, at=0)
         if extra_templates:
             for address, values in extra_templates:
                 self.send_all(write_span(xm.TEMPLATE_BASE + address, values), at=0)
-        self.send(xm.write_packet(xm.REG_COMMIT, [1]), at=0)
+        if commit:
+            self.send(xm.write_packet(xm.REG_COMMIT, [1]), at=0)
 
     def load_templates(self, templates, profile, at=None, full=False):
         words = xm.pack_templates(templates, profile, self.geometry)
@@ -369,59 +410,110 @@ class Run:
     # TIMING
 
     def _estimate(self):
-        input_free = 0.0
-        departures = []
+        pace = WORD_FAB[self.pattern] * FAB
         stall_start, stall_end = self.stall
-        rate = 3 * FAB if self.pattern == PATTERN_TOGGLE else FAB
         resets = sorted(self.resets, key=lambda reset: reset.cycle)
+        records = [cycle + RECORD_DELAY for cycle, (_, eos) in enumerate(self.markers) if eos]
+        fast_free = 0.0
+        slow_free = 0.0
+        parser_free = 0.0
+        consumed = []
+        departures = []
         latest = 0
+
+        def depart(ready, count):
+            leave = max([ready + SYNC_SLOW] + departures[-1:])
+            for _ in range(count):
+                leave += pace
+                if self.pattern == PATTERN_STALL and stall_start <= leave < stall_end:
+                    leave = stall_end + pace
+                departures.append(leave)
+
         for packet in self.packets:
             if packet.earliest and not packet.after_reset:
                 if packet.earliest < latest:
                     raise xm.ModelError("%s: requests out of time order" % self.name)
                 latest = packet.earliest
-            start = max(input_free, packet.earliest)
+            fast_start = max(fast_free, packet.earliest)
+            slow_start = max(slow_free, packet.earliest + FAB)
             if packet.after_reset:
                 previous = [reset for reset in resets if reset.cycle <= packet.earliest]
                 if not previous:
                     raise xm.ModelError("%s: packet after a reset with no reset before it" % self.name)
-                start = max(input_free, previous[-1].release() + 30 * FAB)
-            words = len(packet.words)
-            last = start + (words - 1) * FAB
-            input_free = last + FAB
-            begin = start + SYNC
-            end = last + SYNC + 8
+                fast_start = max(fast_free, previous[-1].release() + REOPEN_FAST)
+                slow_start = max(slow_free, previous[-1].release() + REOPEN_SLOW)
+            count = len(packet.words)
+            fast_free = fast_start + count * FAB
+
+            # request words, held back while the input FIFO is full
+            arrivals = []
+            time = slow_start
+            for index in range(count):
+                word = len(consumed) + index
+                if word >= xm.FIFO_WORDS:
+                    time = max(time, consumed[word - xm.FIFO_WORDS] + FAB)
+                arrivals.append(time + SYNC_SLOW)
+                time += pace
+            slow_free = time
+
+            begin = max(arrivals[0], parser_free)
+            end = max(arrivals[-1], begin + count * CORE_WORD)
             needed = response_length(packet.words)
             if needed:
-                while sum(1 for time in departures if time > end) + needed > xm.FIFO_WORDS:
-                    end = min(time for time in departures if time > end)
-                end += needed
-                leave = max([end + SYNC] + departures[-1:])
-                for _ in range(needed):
-                    leave += rate
-                    if self.pattern == PATTERN_STALL and stall_start <= leave < stall_end:
-                        leave = stall_end + rate
-                    departures.append(leave)
-            packet.window = (begin - 4, end + 40)
+                while records and records[0] <= end:
+                    depart(records.pop(0), xm.RECORD_WORDS)
+                while sum(1 for leave in departures if leave > end) + needed > xm.FIFO_WORDS:
+                    end = min(leave for leave in departures if leave > end)
+                end += needed * CORE_WORD
+                depart(end, needed)
+            parser_free = end
+            consumed.extend([end] * count)
+            packet.window = (fast_start + SYNC_FAST - 4, end + 40)
 
     # SIMULATION
 
     def simulate(self):
-        geometry = self.geometry
-        count = self.cycle
         offsets = np.repeat(np.array(self.offsets), 4)
         delays = np.repeat(np.array(self.delays, dtype=np.int64), 4)
         self.sample_a, self.sample_b = synthesize(offsets, delays, self.rng)
         self._estimate()
 
+        # Packets racing an averaging update are run in every order the
+        # specification allows. The first order gives the expected words, and
+        # the words that differ in the others become alternates.
+        racing = [index for index, packet in enumerate(self.packets) if packet.race is not None]
+        orders = [phases for phases in itertools.product(RACE_PHASES, repeat=len(racing))
+                  if self._in_order(racing, phases)]
+        orders.sort(key=lambda phases: [RACE_PHASES.index(phase) for phase in phases], reverse=True)
+        self.model = self._replay(dict(zip(racing, orders[0])))
+        self._check_windows(self.model)
+        self.alternates = []
+        for phases in orders[1:]:
+            other = self._replay(dict(zip(racing, phases)))
+            self._collect_alternates(other)
+        return self.model
+
+    def _in_order(self, racing, phases):
+        """Racing packets of one update keep their request order."""
+        for (first, phase), (second, later) in zip(zip(racing, phases), zip(racing[1:], phases[1:])):
+            if self.packets[first].race == self.packets[second].race:
+                if RACE_PHASES.index(later) < RACE_PHASES.index(phase):
+                    return False
+        return True
+
+    def _replay(self, phases):
+        geometry = self.geometry
         events = []
-        for cycle in range(count):
+        for cycle in range(self.cycle):
             events.append((cycle, 1, "word", cycle))
         for index, packet in enumerate(self.packets):
             time = packet.window[0] + 4
             if packet.cut:
                 later = [reset.cycle for reset in self.resets if reset.cycle >= packet.earliest]
                 time = min(later) + 0.5 if later else time
+            if index in phases:
+                time = {"before": packet.race - 0.5, "between": packet.race,
+                        "after": packet.race + 0.5}[phases[index]]
             events.append((time, 0, "packet", index))
         for index, reset in enumerate(self.resets):
             events.append((reset.cycle, 0, "reset", index))
@@ -429,9 +521,12 @@ class Run:
             events.append((self.stall[0], 0, "stall", 1))
             events.append((self.stall[1], 0, "stall", 0))
         events.sort(key=lambda event: (event[0], event[1]))
+        order = [payload for _, _, kind, payload in events
+                 if kind == "packet" and not self.packets[payload].cut]
+        if order != sorted(order):
+            raise xm.ModelError("%s: a racing packet moves past another request" % self.name)
 
         model = xm.XteModel(geometry.tile_lags)
-        self.model = model
         for time, _, kind, payload in events:
             model.now = time
             if kind == "word":
@@ -441,7 +536,11 @@ class Run:
                                 sos, eos, self.contexts[payload])
             elif kind == "packet":
                 packet = self.packets[payload]
-                model.request(packet.words, may_be_cut=packet.cut)
+                if phases.get(payload) == "between":
+                    model.after_update.setdefault(packet.race, []).append(
+                        lambda words=packet.words: model.request(words))
+                else:
+                    model.request(packet.words, may_be_cut=packet.cut)
             elif kind == "reset":
                 reset = self.resets[payload]
                 if reset.core:
@@ -453,38 +552,67 @@ class Run:
                     model.stall_output()
                 else:
                     model.release_output()
-        if model.held_record is not None or any(slot.full for slot in model.slot_table):
+        if model.after_update:
+            raise xm.ModelError("%s: a racing packet met no averaging update" % self.name)
+        if (model.held_record is not None or model.pending_solve is not None
+                or any(slot.full for slot in model.slot_table)):
             raise xm.OutcomeUncertain("%s: sectors still queued at the end" % self.name)
-        self._check_windows(model)
         return model
+
+    def _collect_alternates(self, other):
+        model = self.model
+        pairs = ((0, [w for p in model.responses for w in p], [w for p in other.responses for w in p]),
+                 (1, [w for r in model.records for w in r], [w for r in other.records for w in r]))
+        for record, expected, alternative in pairs:
+            if len(expected) != len(alternative):
+                raise xm.OutcomeUncertain("%s: racing orders give different packet counts" % self.name)
+            for index, (want, value) in enumerate(zip(expected, alternative)):
+                entry = record << 48 | index << 32 | value
+                if value != want and entry not in self.alternates:
+                    self.alternates.append(entry)
 
     def _check_windows(self, model):
         def overlap(first, second):
             return first[0] <= second[1] and second[0] <= first[1]
 
-        windows = {"latch": [], "sector": [], "framing": [], "commit": []}
+        windows = {"latch": [], "sector": [], "average": [], "solve": [], "framing": [],
+                   "commit": []}
         for kind, time, queued in model.events:
-            if kind == "sector":
-                windows["sector"].append((time - 4, time + SECTOR_WINDOW + QUEUED_SOLVE * queued))
+            if kind in ("sector", "average", "solve"):
+                window = (time - 4, time + SECTOR_WINDOW + QUEUED_SOLVE * queued, time)
             elif kind == "latch":
-                windows["latch"].append((time - LATCH_GUARD, time + LATCH_GUARD))
+                window = (time - LATCH_GUARD, time + LATCH_GUARD, time)
             elif kind == "framing":
-                windows["framing"].append((time - 4, time + FRAMING_WINDOW))
-            elif kind == "commit":
-                windows["commit"].append((time - 4, time + COMMIT_WINDOW))
+                window = (time - 4, time + FRAMING_WINDOW, time)
+            else:
+                continue
+            windows[kind].append(window)
+        for packet in self.packets:
+            if not packet.cut and packet.words[0] >> 28 == xm.OP_WRITE:
+                address = packet.words[0] & 0xFFFFFF
+                if address <= xm.REG_COMMIT < address + len(packet.words) - 1:
+                    windows["commit"].append((packet.window[0], packet.window[1] + COMMIT_WINDOW,
+                                              None))
+        busy = windows["sector"] + windows["average"] + windows["solve"]
         resets = [(reset.cycle - 4, reset.release() + RESET_WINDOW) for reset in self.resets]
         if self.pattern == PATTERN_STALL:
             start = (self.stall[0], self.stall[0])
-            busy = windows["sector"] + [packet.window for packet in self.packets
-                                        if response_length(packet.words)]
-            if any(overlap(start, window) for window in busy):
+            output = [packet.window for packet in self.packets if response_length(packet.words)]
+            if any(overlap(start, window) for window in busy + output):
                 raise xm.OutcomeUncertain("%s: the stall starts with output pending" % self.name)
+            for window in output:
+                if overlap(window, self.stall) and any(overlap(window, other)
+                                                       for other in busy):
+                    raise xm.OutcomeUncertain("%s: a response meets a record during the stall"
+                                              % self.name)
 
         for index, packet in enumerate(self.packets):
             if packet.cut:
                 continue
             for kind in packet.classes:
                 for window in windows[kind]:
+                    if packet.race is not None and window[2] == packet.race:
+                        continue
                     if overlap(packet.window, window):
                         raise xm.OutcomeUncertain(
                             "%s: request %d (%08x) at %d..%d meets a %s window %d..%d"
@@ -494,9 +622,9 @@ class Run:
                 if packet.window[1] >= reset.cycle - 4 and packet.window[0] < reset.release():
                     raise xm.OutcomeUncertain("%s: request %d meets a reset" % (self.name, index))
         for window in resets:
-            if any(overlap(window, other) for other in windows["sector"]):
+            if any(overlap(window, other) for other in busy):
                 raise xm.OutcomeUncertain("%s: a reset meets a sector window" % self.name)
-            for low, _ in windows["latch"]:
+            for low, _, _ in windows["latch"]:
                 if window[0] - 20 <= low <= window[1] + HISTORY_GUARD:
                     raise xm.OutcomeUncertain("%s: a sector starts too close to a reset" % self.name)
         cut_headers = {packet.words[0] for packet in self.packets
@@ -545,6 +673,7 @@ class Run:
         info[8] = len(reset_words)
         info[9] = self.geometry.tile_lags
         info[10] = self.seed
+        info[11] = len(self.alternates)
 
         write_hex(os.path.join(folder, "info.hex"), info, 8)
         write_hex(os.path.join(folder, "samples.hex"), samples, 16)
@@ -552,11 +681,15 @@ class Run:
         write_hex(os.path.join(folder, "estimates.hex"), record_words, 8)
         write_hex(os.path.join(folder, "responses.hex"), response_words, 9)
         write_hex(os.path.join(folder, "resets.hex"), reset_words or [0], 16)
+        if self.alternates:
+            write_hex(os.path.join(folder, "alternates.hex"), sorted(self.alternates), 13)
 
     def summary(self):
         model = self.model
         counters = ", ".join("%s %d" % (name, model.counters[name]) for name in xm.COUNTERS
                              if model.counters[name])
+        if self.alternates:
+            counters = ", ".join(filter(None, [counters, "alternates %d" % len(self.alternates)]))
         return ("%-13s cycles %6d  requests %4d  response words %5d  records %3d  resets %2d  %s"
                 % (self.name, self.cycle, len(self.packets),
                    sum(len(packet) for packet in model.responses), len(model.records),
@@ -608,12 +741,12 @@ def run_normal(tile_lags):
     _, end5 = run.sector(1200, 3, -0.25)
     run.idle(1300)
 
-    run.send_all(read_context(run, 0, 3) + [xm.read_packet(xm.REG_VALID, 2)], at=end1 + 1000)
-    run.send_all(read_context(run, 2, 7), at=end2 + 1000)
+    run.send_all(read_context(run, 0, 3) + [xm.read_packet(xm.REG_VALID, 2)], at=end1 + CLEAR)
+    run.send_all(read_context(run, 2, 7), at=end2 + CLEAR)
     run.send(xm.write_packet(xm.REG_CTRL, [1]), at=end3 + 300)
-    run.send_all(read_context(run, 0, 3), at=end3 + 1000)
+    run.send_all(read_context(run, 0, 3), at=end3 + CLEAR)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_SLOT, run.geometry.slots),
-                  xm.read_packet(xm.REG_STATUS, 4)] + read_context(run, 3, 3), at=end5 + 1000)
+                  xm.read_packet(xm.REG_STATUS, 4)] + read_context(run, 3, 3), at=end5 + CLEAR)
     return run
 
 
@@ -624,7 +757,7 @@ def run_workload(tile_lags):
     for offset in np.linspace(-0.35, 0.35, 8):
         _, end = run.sector(1024, 5, float(offset))
     run.idle(1100)
-    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + 1000)
+    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + CLEAR)
     return run
 
 
@@ -635,11 +768,11 @@ def run_readback(tile_lags):
     run.setup([2, 9], trim=trim_word(-20, 35), extra_templates=[(geometry.template_words, spare)])
     defined_templates = geometry.template_words + len(spare)
     run.idle_until(700)
-    _, end1 = run.sector(2600, 2, -0.15)
-    _, end2 = run.sector(2600, 9, 0.25)
-    _, end3 = run.sector(2600, 2, 0.05)
-    _, end4 = run.sector(2600, 9, -0.30)
-    run.idle(1100)
+    _, end1 = run.sector(2700, 2, -0.15)
+    _, end2 = run.sector(2700, 9, 0.25)
+    _, end3 = run.sector(2700, 2, 0.05)
+    _, end4 = run.sector(2700, 9, -0.30)
+    tail = run.cycle + CLEAR
 
     # configuration and templates during the first sector
     packets = [xm.read_packet(xm.REG_ID, 15), xm.read_packet(xm.REG_STATUS, 4),
@@ -647,29 +780,27 @@ def run_readback(tile_lags):
     packets += read_span(xm.REG_SKEW, 45)
     packets += read_span(xm.TEMPLATE_BASE, defined_templates)
     packets += read_span(xm.TEMPLATE_BASE + xm.PROFILE_BASE, 64)
-    run.send_all(packets, at=1000)
+    run.send_all(packets, at=1800)
 
-    # banks and snapshot after the first sector
-    rmw_word = 20 * geometry.bank_words
+    # running banks loaded by the first sector
     packets = []
     for kind in range(4):
         packets += read_context(run, kind, 2)
-    packets += read_slot(run, 0)
     packets += [xm.read_packet(xm.REG_SLOT, geometry.slots), xm.read_packet(xm.REG_VALID, 2),
-                xm.status_packet(),
-                xm.write_packet(bank_address(1, rmw_word), [0x11111111, 0x22222222, 0x33333333, 0x44444444]),
-                xm.write_packet(bank_address(1, rmw_word, 2), [0xA5A5A5A5]),
-                xm.read_packet(bank_address(1, rmw_word), 4)]
-    run.send_all(packets, at=end1 + 1000)
+                xm.status_packet()]
+    run.send_all(packets, at=end1 + CLEAR)
 
-    # region edges, errors and field widths after the second sector
-    packets = []
-    for kind in range(4):
-        packets += read_context(run, kind, 9)
-    packets += read_slot(run, 1)
+    # the first sector's snapshot slot
+    run.send_all(read_slot(run, 0) + [xm.status_packet()], at=end2 + CLEAR)
+
+    # averaged banks, the second slot's head, valid bits and register edges
     edge_values = [0x0BADF00D + index for index in range(8)]
-    packets += [xm.write_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, edge_values),
-                xm.read_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, 15),
+    packets = read_context(run, 0, 2) + read_context(run, 2, 2)
+    packets += [xm.read_packet(snapshot_address(geometry.drain_words), 15),
+                xm.write_packet(xm.REG_VALID_CLEAR, [1 << 2]),
+                xm.read_packet(xm.REG_VALID, 2),
+                xm.write_packet(xm.REG_TRIM, [0xFFFFFFFF]),
+                xm.read_packet(xm.REG_TRIM, 1),
                 xm.read_packet(xm.REGISTER_BASE + 0xF8, 15),
                 xm.read_packet(xm.TEMPLATE_BASE + 0xF8, 15),
                 xm.read_packet(0x040000, 4),
@@ -683,8 +814,6 @@ def run_readback(tile_lags):
                 xm.write_packet(xm.REG_CTRL, [0xFF]),
                 xm.read_packet(xm.REG_CTRL, 1),
                 xm.write_packet(xm.REG_CTRL, [2]),
-                xm.write_packet(xm.REG_TRIM, [0xFFFFFFFF]),
-                xm.read_packet(xm.REG_TRIM, 1),
                 xm.write_packet(xm.REG_SKEW + 30, [0xFFFFFFFF]),
                 xm.read_packet(xm.REG_COMMIT, 2),
                 [xm.header(0x7, 0, 0x123456)],
@@ -695,22 +824,25 @@ def run_readback(tile_lags):
                 [xm.header(xm.OP_WRITE, 3, xm.REG_SKEW + 16), 0x01, 0x02],
                 [xm.header(xm.OP_WRITE, 2, xm.REG_SKEW + 19), 0x03, 0x04, 0x05],
                 [xm.header(xm.OP_WRITE, 0, xm.REG_SKEW + 22), 0x06],
-                xm.read_packet(xm.REG_SKEW + 16, 15),
-                xm.status_packet()]
-    run.send_all(packets, at=end2 + 1000)
+                xm.read_packet(xm.REG_SKEW + 16, 15)]
+    run.send_all(packets, at=end3 + CLEAR)
 
-    # valid bits and the third slot after the third sector
-    packets = read_slot(run, 2)
-    packets += [xm.write_packet(xm.REG_VALID_CLEAR, [1 << 2]),
-                xm.read_packet(xm.REG_VALID, 2)]
-    run.send_all(packets, at=end3 + 1000)
-
-    # last slot and the end of the snapshot
-    packets = read_slot(run, 3 % geometry.slots)
+    # other slots, the second context, a bank read-modify-write and a bank edge
+    rmw_word = 20 * geometry.bank_words
+    packets = [xm.read_packet(snapshot_address(2 * geometry.drain_words), 15),
+               xm.read_packet(snapshot_address(3 % geometry.slots * geometry.drain_words), 15)]
     if geometry.slots * geometry.drain_words == 64:
         packets += [xm.read_packet(snapshot_address(63), 15)]
-    packets += [xm.read_packet(xm.REG_SLOT, geometry.slots), xm.status_packet()]
-    run.send_all(packets, at=end4 + 1000)
+    packets += read_context(run, 1, 9)
+    packets += [xm.read_packet(bank_address(3, 9 * geometry.bank_words), 15),
+                xm.write_packet(bank_address(1, rmw_word), [0x11111111, 0x22222222, 0x33333333, 0x44444444]),
+                xm.write_packet(bank_address(1, rmw_word, 2), [0xA5A5A5A5]),
+                xm.read_packet(bank_address(1, rmw_word), 4),
+                xm.write_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, edge_values),
+                xm.read_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, 15),
+                xm.read_packet(xm.REG_SLOT, geometry.slots), xm.status_packet()]
+    run.send_all(packets, at=tail)
+    run.idle_until(tail + 1400)
     return run
 
 
@@ -736,14 +868,13 @@ def run_backpressure(tile_lags):
             packets.append(xm.read_packet(starts[count % len(starts)], 15))
             count += 1
         run.send_all(packets, at=burst)
-    run.send(xm.status_packet(), at=ends[-1] + 1000)
+    run.send(xm.status_packet(), at=ends[-1] + CLEAR)
     return run
 
 
 def run_framing(tile_lags):
     run = Run("framing", tile_lags, 505)
-    run.setup([1, 4])
-    run.send(xm.write_packet(xm.REG_MAX_LEN, [1100]), at=0)
+    run.setup([1, 4], max_len=1100)
     run.idle_until(700)
     run.add_words(1, 1, 0.0, eos=True)
     run.idle(50)
@@ -767,7 +898,7 @@ def run_framing(tile_lags):
     run.idle(1100)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_STATUS, 4),
                   xm.read_packet(xm.REG_SLOT, run.geometry.slots),
-                  xm.read_packet(xm.REG_MAX_LEN, 1)], at=end + 1000)
+                  xm.read_packet(xm.REG_MAX_LEN, 1)], at=end + CLEAR)
     return run
 
 
@@ -777,14 +908,17 @@ def run_templates(tile_lags):
     run.setup([8])
     run.idle_until(700)
     _, end1 = run.sector(1024, 8, -0.2)
-    _, end2 = run.sector(1500, 8, 0.0)
+    _, end2 = run.sector(2000, 8, 0.0)
     _, end3 = run.sector(1500, 8, 0.15)
-    _, end4 = run.sector(2000, 8, 0.3)
-    for offset in np.linspace(-0.3, 0.25, geometry.slots):
+
+    # The third record waits, the fourth sector is averaged and waits for the
+    # solver, the next ones fill every slot and the last is dropped.
+    for offset in np.linspace(-0.3, 0.3, geometry.slots + 2):
         _, end = run.sector(1024, 8, float(offset))
     release = end + 300
-    run.idle_until(release + SECTOR_WINDOW + QUEUED_SOLVE * geometry.slots + 100)
     run.stall = (end2 + 1150, release)
+    final = release + SECTOR_WINDOW + QUEUED_SOLVE * geometry.slots + 10
+    run.idle_until(final + 200)
 
     # main-track templates and profile rewritten in the second sector, committed in the third
     gained, gained_profile = derive_templates(geometry, main_gain=0.75)
@@ -792,8 +926,8 @@ def run_templates(tile_lags):
     packets = write_span(xm.TEMPLATE_BASE, [words[a] for a in range(4 * geometry.tile_lags)])
     packets += write_span(xm.TEMPLATE_BASE + xm.PROFILE_BASE,
                           [words[xm.PROFILE_BASE + a] for a in range(64)])
-    run.send_all(packets, at=end1 + 1050)
-    run.send(xm.write_packet(xm.REG_COMMIT, [1]), at=end2 + 1020)
+    run.send_all(packets, at=end1 + CLEAR + 40)
+    run.send(xm.write_packet(xm.REG_COMMIT, [1]), at=end2 + CLEAR)
 
     # output stalled: two longest responses fill the FIFO, the third record waits
     run.send_all([xm.read_packet(xm.TEMPLATE_BASE, 15), xm.read_packet(xm.TEMPLATE_BASE + 15, 15)],
@@ -801,11 +935,11 @@ def run_templates(tile_lags):
 
     # whole template bank reloaded and committed while the record waits
     alternate, alternate_profile = derive_templates(geometry, channel=ALTERNATE_CHANNEL)
-    run.load_templates(alternate, alternate_profile, at=end3 + 1020, full=True)
+    run.load_templates(alternate, alternate_profile, at=end3 + CLEAR, full=True)
     run.send(xm.write_packet(xm.REG_COMMIT, [1]), at=0)
 
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_SLOT, geometry.slots),
-                  xm.read_packet(xm.REG_STATE, 1)], at=run.cycle - 100)
+                  xm.read_packet(xm.REG_STATE, 1)], at=final)
     return run
 
 
@@ -826,11 +960,34 @@ def run_context(tile_lags):
         _, end = run.sector(1024, top + 1, 0.1)
     run.idle(1100)
 
-    run.send(xm.read_packet(xm.REG_VALID, 1), at=end2 + 1050)
+    run.send(xm.read_packet(xm.REG_VALID, 1), at=end2 + CLEAR + 40)
     run.send_all([xm.write_packet(xm.REG_VALID_CLEAR, [1 << 31]), xm.read_packet(xm.REG_VALID, 1),
-                  xm.read_packet(xm.REG_SKEW + 31, 1)], at=end3 + 1020)
+                  xm.read_packet(xm.REG_SKEW + 31, 1)], at=end3 + CLEAR)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1),
-                  xm.read_packet(xm.REG_SLOT, geometry.slots)], at=end + 1000)
+                  xm.read_packet(xm.REG_SLOT, geometry.slots)], at=end + CLEAR)
+    return run
+
+
+def run_contention(tile_lags):
+    run = Run("contention", tile_lags, 1111)
+    geometry = run.geometry
+    context = 4
+    word = bank_address(0, context * geometry.bank_words)
+    run.setup([context])
+    run.idle_until(700)
+    run.sector(1024, context, -0.1)
+    _, end2 = run.sector(1024, context, 0.1)
+    _, end3 = run.sector(1300, context, 0.2)
+    run.idle(1300)
+
+    # A bank write and a valid clear offered as the second sector's update
+    # starts. Either may land before or after it, so the readback and both
+    # later records carry alternates.
+    run.send_all([xm.write_packet(word + 1, [0x00012345]),
+                  xm.write_packet(xm.REG_VALID_CLEAR, [1 << context])], at=end2 + 20, race=end2)
+    run.send_all([xm.read_packet(word, 4), xm.read_packet(xm.REG_VALID, 1)], at=end2 + CLEAR)
+    run.send_all([xm.read_packet(word, 4), xm.read_packet(xm.REG_VALID, 1), xm.status_packet()],
+                 at=end3 + CLEAR)
     return run
 
 
@@ -864,13 +1021,13 @@ def final_sector(run, context, after):
     run.idle(200)
     _, end = run.sector(1100, context, 0.1)
     run.idle(1100)
-    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + 1000)
+    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + CLEAR)
 
 
 def run_reset_core(tile_lags):
     run = Run("reset_core", tile_lags, 808, pattern=PATTERN_TOGGLE)
-    run.setup([0, 1, 2, 3])
-    base = 1000
+    run.setup([0, 1, 2, 3], commit=False)
+    base = 1800
     for iteration in range(24):
         packets = [xm.write_packet(xm.REG_SKEW + 24, [int(v) for v in run.rng.integers(0, 32, 4)]),
                    xm.read_packet(xm.REG_PARAM, 4)]
@@ -882,10 +1039,10 @@ def run_reset_core(tile_lags):
 
 def run_reset_fabric(tile_lags):
     run = Run("reset_fabric", tile_lags, 909, pattern=PATTERN_TOGGLE)
-    run.setup([0, 1, 2, 3])
+    run.setup([0, 1, 2, 3], commit=False)
     run.idle_until(700)
     run.add_words(1, 0, -0.15, sos=True)
-    base = 1000
+    base = 1800
     for iteration in range(24):
         packets = [xm.write_packet(xm.REG_SKEW + 24, [int(v) for v in run.rng.integers(0, 32, 4)]),
                    xm.read_packet(xm.REG_PARAM, 4)]
@@ -894,26 +1051,26 @@ def run_reset_fabric(tile_lags):
     run.idle_until(base + 300)
     _, end = run.add_words(1, eos=True)
     run.idle(1100)
-    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + 1000)
+    run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + CLEAR)
     return run
 
 
 def run_reset_both(tile_lags):
     run = Run("reset_both", tile_lags, 1010, pattern=PATTERN_TOGGLE)
-    run.setup([0, 1, 2, 3])
+    run.setup([0, 1, 2, 3], commit=False)
     run.send_all(random_config(run), at=0)
-    base = 1000
+    base = 1800
     for iteration in range(12):
         offset = int(run.rng.integers(-12, 150))
         reset_iteration(run, base, offset, True, True, cut_traffic(run, int(run.rng.integers(1, 4))))
-        base += RESET_ITERATION + 100
+        base += RESET_ITERATION + 200
 
     # a sector cut by a reset leaves its end marker as an orphan
     run.idle_until(base + 300)
     run.add_words(1, 2, 0.0, sos=True)
     base += 600
     reset_iteration(run, base, 0, True, True, cut_traffic(run, 2))
-    run.idle_until(base + 1000)
+    run.idle_until(base + CLEAR)
     run.add_words(1, eos=True)
     final_sector(run, 2, base + 1100)
     return run
@@ -927,6 +1084,7 @@ RUNS = {
     "framing": run_framing,
     "templates": run_templates,
     "context": run_context,
+    "contention": run_contention,
     "reset_core": run_reset_core,
     "reset_fabric": run_reset_fabric,
     "reset_both": run_reset_both,
@@ -935,7 +1093,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tile-lags", type=int, default=5)
+    parser.add_argument("--tile-lags", type=int, default=TILE_LAGS)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()

@@ -386,24 +386,111 @@ def check_ratio_profile():
     return "7 ratios and 3 profile points"
 
 
+def check_slot_release():
+    """A slot is released once averaged, while its solve waits behind a held record."""
+    for tile_lags in (4, 5):
+        geometry = xm.Geometry(tile_lags)
+        templates, profile = gc.derive_templates(geometry)
+        model = xm.XteModel(tile_lags)
+        for address, value in xm.pack_templates(templates, profile, geometry).items():
+            model.template_bank[address] = value
+        model.commit()
+        rng = np.random.default_rng(tile_lags)
+
+        def add_sector():
+            for index in range(1024):
+                model.push_word(xm.pack_samples(rng.integers(-20, 20, 4)),
+                                xm.pack_samples(rng.integers(-20, 20, 4)),
+                                index == 0, index == 1023, 6)
+
+        model.stall_output()
+        for offset in (0, 15):
+            model.request(xm.read_packet(xm.TEMPLATE_BASE + offset, 15))
+        add_sector()
+        expect(model.held_record is not None and len(model.records) == 0,
+               "TILE_LAGS %d: the record did not wait for room" % tile_lags)
+        for _ in range(geometry.slots + 2):
+            add_sector()
+        dropped = [sector["sequence"] for sector in model.sectors if sector.get("dropped")]
+        expect(dropped == [geometry.slots + 2],
+               "TILE_LAGS %d: dropped sequence numbers %s, expected [%d]"
+               % (tile_lags, dropped, geometry.slots + 2))
+        expect(model.pending_solve is not None and model.pending_solve[0].sequence == 1,
+               "TILE_LAGS %d: the second sector is not waiting for the solver" % tile_lags)
+
+        # a template write while the record waits reaches only the later solves
+        model.request(xm.write_packet(xm.TEMPLATE_BASE + 255, [0]))
+        model.release_output()
+        sequences = [record[0] & 0xFFFF for record in model.records]
+        flags = [record[2] & xm.FLAG_UNCOMMITTED for record in model.records]
+        expect(sequences == list(range(geometry.slots + 2)),
+               "TILE_LAGS %d: record order %s" % (tile_lags, sequences))
+        expect(flags[0] == 0 and all(flags[1:]),
+               "TILE_LAGS %d: uncommitted flags %s" % (tile_lags, flags))
+        expect(not any(slot.full for slot in model.slot_table), "slots still full after the release")
+    return "TILE_LAGS 4 and 5: slots + 2 sectors behind a held record, only the last dropped"
+
+
+def check_contention():
+    """A bank write and a valid clear racing an update give every allowed order."""
+    run = gc.RUNS["contention"](gc.TILE_LAGS)
+    model = run.simulate()
+    write, clear = [packet for packet in run.packets if packet.race is not None]
+    written = write.words[1]
+    lane = (write.words[0] & 0xFFFFFF) - gc.bank_address(0, 0) & 3
+    sector = model.sectors[1]
+    geometry = model.geometry
+    statistic = int(sector["values"][0, geometry.tile_lags * lane])
+    shift = 2
+
+    reads = [index for index, packet in enumerate(model.responses) if packet[0] >> 28 == xm.TYPE_READ]
+    readback = 1 + sum(len(packet) for packet in model.responses[:reads[0]]) + lane
+    valid = sum(len(packet) for packet in model.responses[:reads[1]]) + 1
+    words = [word for packet in model.responses for word in packet]
+    options = {}
+    for entry in run.alternates:
+        if not entry >> 48 & 1:
+            options.setdefault(entry >> 32 & 0xFFFF, set()).add(entry & xm.WORD_MASK)
+
+    expect(words[readback] == written, "written word lost after the update: %08x" % words[readback])
+    averaged = xm.average_lane(written, statistic, shift) & xm.WORD_MASK
+    expect(averaged in options.get(readback, set()),
+           "no alternate averaging from the written value %08x" % averaged)
+    expect(statistic & xm.WORD_MASK in options.get(readback, set()),
+           "no alternate for a clear before the update (sector value loaded)")
+    expect(words[valid] == 0 and options.get(valid) == {clear.words[1]},
+           "VALID %08x with alternates %s" % (words[valid], options.get(valid)))
+    records = [entry for entry in run.alternates if entry >> 48 & 1]
+    expect(any(entry >> 32 & 0xFFFF == 5 and entry & xm.FLAG_FIRST for entry in records),
+           "no alternate record with the first flag for a clear before the update")
+    return "%d alternates, bank word %08x or %08x or %08x" % (
+        len(run.alternates), written, averaged, statistic & xm.WORD_MASK)
+
+
 def check_cases_current(reference=None):
     """The committed cases match what the generator writes now."""
     reference = reference or os.path.join(gc.REPOSITORY, "tests", "cases")
+    expect(sorted(os.listdir(reference)) == sorted(gc.RUNS),
+           "case folders %s differ from the runs" % sorted(os.listdir(reference)))
     with tempfile.TemporaryDirectory() as folder:
         for name, build in gc.RUNS.items():
-            run = build(4)
+            run = build(gc.TILE_LAGS)
             run.simulate()
             run.write(os.path.join(folder, name))
-            for file_name in sorted(os.listdir(os.path.join(folder, name))):
-                committed = os.path.join(reference, name, file_name)
-                expect(os.path.exists(committed), "%s/%s is missing" % (name, file_name))
-                expect(filecmp.cmp(committed, os.path.join(folder, name, file_name), shallow=False),
+            written = sorted(os.listdir(os.path.join(folder, name)))
+            committed = sorted(os.listdir(os.path.join(reference, name)))
+            expect(written == committed, "%s holds %s, the generator writes %s"
+                   % (name, committed, written))
+            for file_name in written:
+                expect(filecmp.cmp(os.path.join(reference, name, file_name),
+                                   os.path.join(folder, name, file_name), shallow=False),
                        "%s/%s is stale" % (name, file_name))
-    return "%d runs" % len(gc.RUNS)
+    return "%d runs at TILE_LAGS %d" % (len(gc.RUNS), gc.TILE_LAGS)
 
 
 CHECKS = [check_tile_chain, check_scale_invariance, check_offset_recovery, check_solver_float,
-          check_ceiling, check_packets, check_framing, check_ratio_profile, check_cases_current]
+          check_ceiling, check_packets, check_framing, check_ratio_profile, check_slot_release,
+          check_contention, check_cases_current]
 
 
 # DELIBERATE BUGS
@@ -449,6 +536,12 @@ MUTANTS = [
                    'return ("bank", 0)')),
     ("sector of exactly 1,024 words taken as short", check_framing,
      lambda: patch(xm.XteModel, "push_word", "elif length < MIN_SECTOR:", "elif length <= MIN_SECTOR:")),
+    ("averaging waits behind a held record", check_slot_release,
+     lambda: patch(xm.XteModel, "_advance", "if not descriptor.full:",
+                   "if not descriptor.full or self.held_record is not None:")),
+    ("racing packets never land before the update", check_contention,
+     lambda: patch(gc.Run, "simulate", "itertools.product(RACE_PHASES, repeat",
+                   "itertools.product(RACE_PHASES[1:], repeat")),
     ("ratio rounded instead of truncated", check_ratio_profile,
      lambda: patch(xm, "ratio_of", "ratio = abs(numerator) * 2048 // abs(denominator)",
                    "ratio = (abs(numerator) * 2048 + abs(denominator) // 2) // abs(denominator)")),

@@ -1,3 +1,5 @@
+import copy
+
 import numpy as np
 
 # CONSTANTS
@@ -315,6 +317,7 @@ class Slot:
         self.overlong = False
         self.full = False
         self.sequence = 0
+        self.end = None  # word index of the sector end, model only
 
     def register(self):
         return (self.context | self.shift << 5 | int(self.overlong) << 8
@@ -378,6 +381,8 @@ class XteModel:
         self.stalled = False
         self.fifo_used = 0
         self.held_record = None
+        self.pending_solve = None
+        self.after_update = {}
 
     def fabric_reset(self):
         if self.fifo_used:
@@ -489,6 +494,7 @@ class XteModel:
         descriptor.shift = sector.shift
         descriptor.overlong = overlong
         descriptor.sequence = sequence
+        descriptor.end = last_word
         descriptor.full = True
         self.slot_write = (slot + 1) % geometry.slots
         self._advance()
@@ -496,23 +502,38 @@ class XteModel:
     # AVERAGING AND SOLVE
 
     def _advance(self):
+        # A slot is released when its last bank word is written, even while its
+        # solve waits behind a record that has no room in the output FIFO.
         geometry = self.geometry
-        queued = 0
-        while self.held_record is None:
+        solves = 0
+        while True:
+            if self.pending_solve is not None:
+                if self.held_record is not None:
+                    return
+                descriptor, first = self.pending_solve
+                self.pending_solve = None
+                self.events.append(("solve", self.now, solves))
+                solves += 1
+                self._emit_record(self._solve(descriptor, first))
+                continue
+
             slot = self.slot_read
             descriptor = self.slot_table[slot]
             if not descriptor.full:
                 return
             self.slot_read = (slot + 1) % geometry.slots
-            self.events.append(("sector", self.now, queued))
-            queued += 1
+            self.events.append(("average", self.now, solves))
             if descriptor.context >= geometry.contexts:
                 descriptor.full = False
                 self._count("unsupported")
                 continue
             first = self._average(slot, descriptor)
             descriptor.full = False
-            self._emit_record(self._solve(descriptor, first))
+            self.pending_solve = (copy.copy(descriptor), first)
+
+            # packet accesses that reach the banks between the update and the solve
+            for action in self.after_update.pop(descriptor.end, []):
+                action()
 
     def _average(self, slot, descriptor):
         geometry = self.geometry
