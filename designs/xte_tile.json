@@ -41,7 +41,6 @@
       "rtl/xte_packet_core.v",
       "rtl/xte_packet.v",
       "rtl/xte_top.v",
-      "models/fakeram7_64x256.v",
       "tb/xte_top_tb.sv"
     ],
     "inc": [],

@@ -90,7 +90,9 @@ Top ports
      - north
      - chains 0 to 3 on core_clk, chain 4 on fab_clk
 
-Every output comes from a register. ``pkt_out_valid`` stays 1 and the word stays
+Every output comes from a register, and ``pkt_in_ready`` and ``pkt_out_valid``
+are also gated by the fabric's own reset, so no transfer completes while it is
+asserted. ``pkt_out_valid`` stays 1 and the word stays
 unchanged until it is taken, and a packet's words leave back to back whenever
 ``pkt_out_ready`` is 1. ``pkt_in_valid`` may fall between words of a packet.
 

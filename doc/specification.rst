@@ -342,7 +342,11 @@ words (flop storage, Gray pointers, two-stage synchronizers). On the core side
 one parser executes requests in order, and one arbiter writes each outgoing
 packet whole, so responses and records never interleave. The core publishes the
 write pointer of the outgoing FIFO only at packet ends, so the fabric side starts
-a packet only once all of it is in the FIFO. Packet accesses to the SRAMs take
+a packet only once all of it is in the FIFO. The fabric side publishes incoming
+packets of up to 16 words whole too, so a request never holds a bank or the
+template bank while the peer stalls. A longer, malformed packet is published word
+by word from its 16th word. Requests run one word at a time, about six core
+cycles a word for reads and bank writes. Packet accesses to the SRAMs take
 cycles in which the averaging unit, the solver and the drain do not use them.
 Formats and outcomes are in *Habu-XTE interface*.
 
@@ -371,9 +375,10 @@ core) and ``parked`` (core to fabric).
    as new ones.
 #. Once ``core_rst_n`` is released the core clears ``close_req``. The fabric reopens
    when its reset has ended, ``close_req`` is clear, ``parked`` is set and both
-   FIFOs read empty on its side. It then clears ``closed``, the core leaves the
-   parked state when it sees that, and the fabric resumes traffic when ``parked``
-   has fallen.
+   FIFOs read empty on its side, after clearing its own pointers. It then clears
+   ``closed``, the core leaves the parked state when it sees that and both FIFOs
+   read empty on its side, and the fabric resumes traffic when ``parked`` has
+   fallen.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -136,9 +136,9 @@ module xte_packet_core #(
         .data_out (closed_synced)
     );
 
-    // The request is latched, so a reset shorter than the handshake still parks the port
     wire leave_parked = !close_request && in_empty && out_drained;
 
+    // The close request is latched, so a reset shorter than the handshake still parks the port
     always @(posedge core_clk) begin
         close_request <= !rst_n || (close_request && !closed_synced);
         parked <= closed_synced || (parked && !leave_parked);
@@ -168,16 +168,17 @@ module xte_packet_core #(
         .gated_clk   (in_word_clk)
     );
 
-    always @(posedge in_word_clk) begin
+    always @(posedge in_word_clk)
         in_word <= in_read_data[31:0];
-        in_last <= in_read_data[32];
-    end
 
     always @(posedge core_clk) begin
-        if (!run)
+        if (!run) begin
             in_valid <= 1'b0;
-        else if (!in_valid || in_take)
+            in_last <= 1'b0;
+        end else if (!in_valid || in_take) begin
             in_valid <= !in_empty;
+            in_last <= in_read_data[32];
+        end
     end
 
     // HEADER DECODE
@@ -361,16 +362,22 @@ module xte_packet_core #(
         .gated_clk   (header_clk)
     );
 
-    always @(posedge header_clk) begin
-        write_request <= header_write;
-        status_request <= header_status;
+    always @(posedge header_clk)
         header_address <= header_field;
-        length <= header_status ? 4'd4 : header_length;
-        region <= header_region;
-    end
 
     always @(posedge core_clk) begin
-        if (header_take) begin
+        if (!run) begin
+            write_request <= 1'b0;
+            status_request <= 1'b0;
+            length <= 4'd0;
+            region <= REGION_NONE;
+            offset <= 11'd0;
+            count <= 4'd0;
+        end else if (header_take) begin
+            write_request <= header_write;
+            status_request <= header_status;
+            length <= header_status ? 4'd4 : header_length;
+            region <= header_region;
             offset <= header_offset;
             count <= 4'd0;
         end else if ((state == S_HOLD) || (state == S_RESULT)) begin
@@ -586,12 +593,18 @@ module xte_packet_core #(
     end
 
     // OUTPUT ARBITER
-    // Room is judged from registered flags, so two settle cycles let a finished packet reach the write pointer.
+    // Room is judged from registered flags, so two settle cycles after each packet let its last word reach
+    // the write pointer, and a response waits one armed cycle for the flag of its own length.
     wire [4:0] response_words = (state == S_ERROR) ? 5'd1 : {1'b0, length} + 5'd1;
 
     always @(posedge core_clk) begin
-        room_record <= (out_free >= 6'd3);
-        room_response <= (out_free >= {1'b0, response_words});
+        if (!run) begin
+            room_record <= 1'b0;
+            room_response <= 1'b0;
+        end else begin
+            room_record <= (out_free >= 6'd3);
+            room_response <= (out_free >= {1'b0, response_words});
+        end
     end
 
     always @(posedge core_clk) begin
@@ -635,28 +648,34 @@ module xte_packet_core #(
     wire [31:0] response_header = (state == S_ERROR) ? {TYPE_ERROR, 4'd0, header_address} : status_request ? {TYPE_STATUS, 4'd4, 24'd0} : {TYPE_READ, length, header_address};
 
     always @(posedge core_clk) begin
-        if (!run)
+        if (!run) begin
             out_valid <= 1'b0;
-        else
-            out_valid <= record_start || (arbiter == A_RECORD) || response_start || response_write;
-    end
-
-    always @(posedge core_clk) begin
-        if (record_start) begin
-            out_data <= record_word0;
             out_last <= 1'b0;
-        end else if (arbiter == A_RECORD) begin
-            out_data <= (record_index == 2'd1) ? record_word1 : record_word2;
-            out_last <= (record_index == 2'd2);
-        end else if (response_start) begin
-            out_data <= response_header;
-            out_last <= (state == S_ERROR);
         end else begin
-            out_data <= read_word;
-            out_last <= last_word;
+            out_valid <= record_start || (arbiter == A_RECORD) || response_start || response_write;
+            if (record_start)
+                out_last <= 1'b0;
+            else if (arbiter == A_RECORD)
+                out_last <= (record_index == 2'd2);
+            else if (response_start)
+                out_last <= (state == S_ERROR);
+            else
+                out_last <= last_word;
         end
     end
 
+    always @(posedge core_clk) begin
+        if (record_start)
+            out_data <= record_word0;
+        else if (arbiter == A_RECORD)
+            out_data <= (record_index == 2'd1) ? record_word1 : record_word2;
+        else if (response_start)
+            out_data <= response_header;
+        else
+            out_data <= read_word;
+    end
+
+    // Publishing only at packet ends lets the fabric side start a packet only when all of it is stored
     assign out_write = out_valid;
     assign out_publish = out_last;
     assign out_write_data = {out_last, out_data};

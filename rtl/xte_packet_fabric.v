@@ -64,22 +64,25 @@ module xte_packet_fabric (
     reg        in_packet;
     reg [3:0]  in_count;
 
-    always @(posedge fab_clk) begin
+    always @(posedge fab_clk)
         capture_data <= pkt_in_data;
-        capture_last <= pkt_in_last;
-    end
 
     always @(posedge fab_clk) begin
-        if (!fab_rst_n)
+        if (!fab_rst_n) begin
             capture_valid <= 1'b0;
-        else
+            capture_last <= 1'b0;
+        end else begin
             capture_valid <= pkt_in_valid && in_ready;
+            capture_last <= pkt_in_last;
+        end
     end
 
     // Incoming packet state including the word captured last cycle
     wire in_packet_now = capture_valid ? !capture_last : in_packet;
 
     // INPUT FIFO WRITE
+    // A request of up to 16 words is published whole, so the core never holds a memory token while the
+    // peer stalls. Longer packets are malformed and are published word by word from the sixteenth on.
     assign in_write = capture_valid && (state == STATE_OPEN);
     assign in_publish = capture_last || (in_count == 4'd15);
     assign in_write_data = {capture_last, capture_data};
@@ -109,21 +112,22 @@ module xte_packet_fabric (
     assign out_read = out_advance && !out_empty && out_allowed;
 
     always @(posedge fab_clk) begin
-        if (out_read) begin
+        if (out_read)
             out_data <= out_read_data[31:0];
-            out_last <= out_read_data[32];
-        end
     end
 
     always @(posedge fab_clk) begin
         if (!fab_rst_n) begin
             out_valid <= 1'b0;
+            out_last <= 1'b0;
             out_packet <= 1'b0;
         end else begin
             if (out_advance)
                 out_valid <= out_read;
-            if (out_read)
+            if (out_read) begin
+                out_last <= out_read_data[32];
                 out_packet <= !out_read_data[32];
+            end
         end
     end
 

@@ -21,3 +21,14 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The tile's bench is the top's, so the top's SRAMs need their models here.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]

@@ -179,8 +179,6 @@ bit          in_handshake;
 bit          in_handshake_open;
 bit          out_handshake;
 logic [32:0] out_word_taken;
-bit          out_valid_at_edge = 1'b0;
-logic [32:0] out_word_at_edge;
 
 always @(posedge fab_clk) begin
     in_handshake <= pkt_in_valid && pkt_in_ready;
@@ -232,7 +230,6 @@ end
 
 int commit_pulses;
 int template_write_pulses;
-int valid_clear_pulses;
 logic [31:0] valid_clear_seen [$];
 
 always @(posedge core_clk) begin
@@ -332,15 +329,17 @@ always @(posedge core_clk) begin
         skew_table[skew_index] <= skew_write_data;
     end
 
+    // a waiting record goes ahead of any response
+    if (record_valid && dut.u_core.response_start)
+        fail("response started while a record was waiting");
+
     // command pulses
     if (commit_request)
         commit_pulses <= commit_pulses + 1;
     if (template_written)
         template_write_pulses <= template_write_pulses + 1;
-    if (valid_clear) begin
-        valid_clear_pulses <= valid_clear_pulses + 1;
+    if (valid_clear)
         valid_clear_seen.push_back(valid_clear_mask);
-    end
 end
 
 // SOLVER STAND-IN
@@ -532,7 +531,6 @@ class Packet;
     bit          aborted = 0;
     bit          scored = 1;        // expected outcome is taken from the shadow state when the header is taken
     string       name;
-    time         header_time;
 endclass
 
 Packet send_queue [$];
@@ -541,7 +539,6 @@ bit    have_packet = 1'b0;  // class handles are not compared with null in expre
 int    gap_percent = 20;
 int    word_index = 0;
 int    stall_left = 0;
-int    words_taken = 0;
 
 initial begin
     forever begin
@@ -552,13 +549,11 @@ initial begin
             if (!have_packet) begin
                 fail("transfer on pkt_in without a word offered");
             end else begin
-                words_taken++;
                 if (word_index == 0) begin
                     if (current_packet.scored)
                         expect_response(current_packet, current_packet.name);
                     current_packet.header_taken = 1'b1;
                     current_packet.header_epoch = epoch;
-                    current_packet.header_time = $time;
                     if (!in_handshake_open)
                         fail("header taken while the port is not open");
                 end
@@ -1038,7 +1033,7 @@ task automatic stale_case();
         request.words.push_back({1'b0, header(4'h1, 4'd1, 24'h000005)});
         request.words.push_back({1'b1, 32'(index)});
         send(request, "commit");
-        if (index % 3 == 0 && index < 18) begin
+        if (index % 3 == 0) begin
             request = new;
             if (index < 12) begin
                 request.words.push_back({1'b1, header(4'h2, 4'd3, 24'h010000 + 24'(index))});
@@ -1191,7 +1186,6 @@ initial begin
     snapshot_allow = 1'b1;
     commit_pulses = 0;
     template_write_pulses = 0;
-    valid_clear_pulses = 0;
 
     if (!$value$plusargs("test=%s", test_name))
         test_name = "all";
