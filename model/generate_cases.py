@@ -450,7 +450,11 @@ class Run:
             time = slow_start
             for index in range(count):
                 word = len(consumed) + index
-                if word >= xm.FIFO_WORDS:
+                own = index - xm.FIFO_WORDS
+                if own >= 0:
+                    freed = max(arrivals[own], parser_free) + (own + 1) * CORE_WORD
+                    time = max(time, freed + FAB)
+                elif word >= xm.FIFO_WORDS:
                     time = max(time, consumed[word - xm.FIFO_WORDS] + FAB)
                 arrivals.append(time + SYNC_SLOW)
                 time += pace
@@ -754,7 +758,7 @@ def run_workload(tile_lags):
     run = Run("workload", tile_lags, 202)
     run.setup([5])
     run.idle_until(700)
-    for offset in np.linspace(-0.35, 0.35, 8):
+    for offset in np.linspace(-0.35, 0.35, 10):
         _, end = run.sector(1024, 5, float(offset))
     run.idle(1100)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + CLEAR)
@@ -841,6 +845,15 @@ def run_readback(tile_lags):
                 xm.write_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, edge_values),
                 xm.read_packet(xm.BANK_BASE + xm.BANK_STRIDE - 8, 15),
                 xm.read_packet(xm.REG_SLOT, geometry.slots), xm.status_packet()]
+
+    # Longest WRITE, and a WRITE far longer than its LEN, which overflows the
+    # input FIFO unless the port hands it on before its last word.
+    skews = [int(value) for value in run.rng.integers(0, 1 << 32, 15 + 40, dtype=np.uint64)]
+    packets += [xm.write_packet(xm.REG_SKEW + 16, skews[:15]),
+                xm.read_packet(xm.REG_SKEW + 16, 15),
+                [xm.header(xm.OP_WRITE, 15, xm.REG_SKEW)] + skews[15:],
+                xm.read_packet(xm.REG_SKEW, 15),
+                xm.status_packet()]
     run.send_all(packets, at=tail)
     run.idle_until(tail + 1400)
     return run
@@ -994,12 +1007,12 @@ def run_contention(tile_lags):
 RESET_ITERATION = 400
 
 
-def reset_iteration(run, base, offset, core, fabric, cut_packets):
+def reset_iteration(run, base, offset, core, fabric, cut_packets, first_read=None):
     for index, words in enumerate(cut_packets):
         run.send(words, at=base if index == 0 else 0, cut=True)
     cycle = base + offset
     run.reset(cycle, core, fabric)
-    run.send(xm.read_packet(xm.REG_ID, 9), at=cycle, after_reset=True)
+    run.send(first_read or xm.read_packet(xm.REG_ID, 9), at=cycle, after_reset=True)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_SKEW, 4)] + random_config(run), at=0)
 
 
@@ -1029,9 +1042,19 @@ def run_reset_core(tile_lags):
     run.setup([0, 1, 2, 3], commit=False)
     base = 1800
     for iteration in range(24):
-        packets = [xm.write_packet(xm.REG_SKEW + 24, [int(v) for v in run.rng.integers(0, 32, 4)]),
-                   xm.read_packet(xm.REG_PARAM, 4)]
-        reset_iteration(run, base, -9 + 3 * iteration, True, False, packets)
+        # Every other pair of iterations cuts a template read instead of a
+        # register read, behind a WRITE short enough that the reset sweep
+        # reaches the template accesses.
+        first_read = None
+        if iteration % 4 < 2:
+            packets = [xm.write_packet(xm.REG_SKEW + 24, [int(run.rng.integers(0, 32))]),
+                       xm.read_packet(xm.TEMPLATE_BASE + iteration, 15)]
+            first_read = xm.read_packet(xm.TEMPLATE_BASE + xm.PROFILE_BASE + 2 * iteration, 9)
+        else:
+            packets = [xm.write_packet(xm.REG_SKEW + 24,
+                                       [int(v) for v in run.rng.integers(0, 32, 4)]),
+                       xm.read_packet(xm.REG_PARAM, 4)]
+        reset_iteration(run, base, -9 + 3 * iteration, True, False, packets, first_read)
         base += RESET_ITERATION
     final_sector(run, 1, base)
     return run

@@ -15,6 +15,7 @@ localparam int CUT_SPAN       = 12;       // fab cycles swept across a cut trans
 localparam int CUT_STALL      = 6;        // longer than a minimum core reset
 localparam int CUT_TIMEOUT    = 400;
 localparam int CUT_REACH      = 64;       // core cycles a cut group may start after its reset
+localparam int CLOSED_MIN     = 4;        // two synchronizer crossings of parked
 localparam int DRAIN_CYCLES   = 8000;
 localparam int ESTIMATE_LIMIT = 4000;
 localparam int REPORT_LIMIT   = 40;
@@ -151,6 +152,12 @@ int          cut_start = 0;
 bit          receiver_stall_active = 1'b0;
 int          receiver_stall_start = 0;
 int          group_reset = 0;
+bit          close_pending = 1'b0;
+bit          close_released = 1'b0;
+int          ready_low_run = 0;
+int          ready_low_longest = 0;
+int          closed_shortest = -1;
+int          closed_checks = 0;
 int          kind_count [0:2];
 int          incoming_offsets [0:2];
 int          outgoing_offsets [0:2];
@@ -536,6 +543,32 @@ task automatic check_port_closed();
                            pkt_out_valid));
 endtask
 
+// A core reset closes the port through the handshake, so pkt_in_ready must
+// stay 0 for CLOSED_MIN fab cycles before a header is taken after the release.
+task automatic watch_port_closing();
+    if (!close_pending)
+        return;
+    if (!pkt_in_ready) begin
+        ready_low_run++;
+        if (ready_low_run > ready_low_longest)
+            ready_low_longest = ready_low_run;
+    end else begin
+        ready_low_run = 0;
+    end
+endtask
+
+task automatic check_port_closed_before(input logic [31:0] header);
+    if (!close_pending || !close_released)
+        return;
+    close_pending = 1'b0;
+    closed_checks++;
+    if (closed_shortest < 0 || ready_low_longest < closed_shortest)
+        closed_shortest = ready_low_longest;
+    if (ready_low_longest < CLOSED_MIN)
+        mismatch($sformatf("header %08x taken after a core reset with pkt_in_ready 0 for at most %0d fab cycles",
+                           header, ready_low_longest));
+endtask
+
 // CUT ALIGNMENT
 task automatic update_cut_stage();
     if (cut_stage == 1 && cut_outgoing && cut_read_taken)
@@ -607,6 +640,7 @@ task automatic drive_request();
     if (taken) begin
         entry = request_entry(request_index);
         if (request_index == packet_start) begin
+            check_port_closed_before(entry[31:0]);
             if (entry[33] && (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS))
                 cut_read_taken = 1'b1;
         end
@@ -661,6 +695,7 @@ endtask
 always @(posedge fab_clk) begin
     fab_reset_history = {fab_reset_history[6:0], fab_rst_n};
     check_port_closed();
+    watch_port_closing();
     collect_output();
     update_cut_stage();
     drive_out_ready();
@@ -787,8 +822,13 @@ task automatic apply_resets();
         $display("%s reset %0d: %s at sample cycle %0d, %s cut cycle %0d, %s", now_text(), index,
                  names[kind], sample_now, !has_cut ? "no" : outgoing ? "outgoing" : "incoming",
                  offset, transfer_state());
-        if (entry[32])
+        if (entry[32]) begin
             core_rst_n = 1'b0;
+            close_pending = 1'b1;
+            close_released = 1'b0;
+            ready_low_run = 0;
+            ready_low_longest = 0;
+        end
         if (entry[33])
             fab_rst_n = 1'b0;
         fork
@@ -807,6 +847,7 @@ task automatic apply_resets();
         join
         resets_done++;
         cut_reset_released = 1'b1;
+        close_released = 1'b1;
     end
     resets_finished = 1'b1;
 endtask
@@ -841,6 +882,9 @@ task automatic final_checks();
             if (kind_count[kind] > 0)
                 $display("%0d resets of kind %0d, cut cycles hit: incoming %03x, outgoing %03x",
                          kind_count[kind], kind, incoming_offsets[kind], outgoing_offsets[kind]);
+    if (closed_checks > 0)
+        $display("port closing checked after %0d core resets, pkt_in_ready 0 for at least %0d fab cycles",
+                 closed_checks, closed_shortest);
     if (responses_uncompared > 0)
         $display("%0d responses to cut requests checked by form only", responses_uncompared);
     $display("run %s: %0d samples, %0d request words, %0d records, %0d response words",
