@@ -7,19 +7,15 @@ include flow/flow.mk
 .PHONY: check cases model-test unit bench-top bench-tile early floorplan-check signoff views
 
 # CI
-check: model-test cases-check unit bench-top bench-tile tile-place early floorplan-check
+check: model-test unit bench-top bench-tile tile-place early floorplan-check
 
 # MODEL AND VECTORS
+# the self-checks include one that the committed vectors equal the generator's output
 model-test:
 	$(PYTHON) model/test_model.py
 
 cases:
 	$(PYTHON) model/generate_cases.py --out tests/cases
-
-cases-check:
-	rm -rf build/cases_check
-	$(PYTHON) model/generate_cases.py --out build/cases_check
-	diff -r tests/cases build/cases_check
 
 # UNIT TESTS
 unit:

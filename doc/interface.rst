@@ -400,7 +400,7 @@ When accesses meet
    * - template write during a solve or commit
      - held until the solve's last profile read or the commit's end, then done
    * - COMMIT during a solve
-     - starts after the solve's last template read; the next solve waits for it
+     - starts when the solve's arithmetic ends, ahead of waiting template writes; the next solve waits for it
    * - solve starting while a template request runs
      - waits for the request to end
    * - WRITE or READ of a running bank during an averaging update or a solve's bank reads

@@ -225,8 +225,11 @@ per-context valid bit makes the first sector after reset or after a clear
 command load Rs directly, because SRAM contents are undefined at power-up. Each
 bank access reads, registers the read data at the SRAM pins, computes, registers
 and writes back. The unit holds the banks from its first read to its last write.
-It starts a slot only when the solver has finished reading the banks and can
-take the next solve.
+It starts a slot only when its own previous solve request has been taken and the
+solver has finished reading the banks for it, so a solve always reads the banks
+before the next sector's update. It may update while the solver still holds a
+finished record. An update takes about 100 cycles at TILE_LAGS 5, because each
+snapshot word is read once for each half.
 
 Solver
 ------
@@ -274,7 +277,9 @@ A commit command computes, from the templates in the bank,
 The determinant is not needed, because it cancels in the ratio below. The
 template state is "uncommitted" after reset and after any template write until
 the next commit ends. While it is, the held adjugate may not match the
-templates, and every estimate is flagged. The held adjugate resets to zero.
+templates, and every estimate is flagged. A record takes the state at the cycle
+its solve has taken both the banks and the template bank, and the trim at the
+cycle the solve is accepted. The held adjugate resets to zero.
 
 Per-sector solve
 ~~~~~~~~~~~~~~~~
@@ -317,17 +322,19 @@ two divisions and four profile reads. It takes about 320 cycles at 5 against a
 budget of 600. It releases the banks after the
 last bank read and the template bank after the last profile read. The finished
 record waits in registers for room in the output FIFO, and no new solve starts
-until it has been written. A commit waits for a solve's template reads to end,
-and a solve does not start while a commit or a packet access to the template
-bank is in progress.
+until it has been written. A commit requested during a solve starts when the
+solve's arithmetic ends, a few cycles after its last profile read, and goes ahead
+of any template write that is waiting. A solve does not start while a commit or
+a packet access to the template bank is in progress. A commit requested while
+another runs is done again afterwards.
 
 Estimate latency
 ----------------
 
 From the cycle the end word is on the west port: 11 cycles to tile 7's capture,
-about 30 for the drain and snapshot writes, about 90 for averaging, about 320 for
+about 30 for the drain and snapshot writes, about 100 for averaging, about 320 for
 the solve and a few to write the record and cross to the fabric clock. The total
-is about 450 cycles against the required 4,000. Because an accepted sector is at
+is about 460 cycles against the required 4,000. Because an accepted sector is at
 least 1,024 words long, every sector is finished before the next ends and no
 queue builds while the output is not back-pressured. The workload run measures
 it to the first record word on ``pkt_out`` and prints

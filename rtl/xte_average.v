@@ -1,6 +1,6 @@
 // Running average of each context's statistics from the snapshot slots.
 module xte_average #(
-    parameter TILE_LAGS = 4
+    parameter TILE_LAGS = 5
 ) (
     input              core_clk,
     input              rst_n,
@@ -77,13 +77,15 @@ always @(posedge slot_clk) begin
 end
 
 // BANK SCHEDULE
-// Each bank word is updated two lanes at a time, in the cycle its read data
-// arrives and the next, and written back the cycle after. Reads are at
-// least two cycles apart, and a write takes the port from a read due in the
-// same cycle, so the port carries a read or a write in nearly every cycle.
+// A bank word is updated two lanes at a time, the difference and then the
+// sum, over the cycle its read data arrives and the two after, and written
+// back six cycles after its read. Reads are at least two cycles apart, since
+// the difference stage takes two cycles a word, and a write takes the port
+// from a read due in the same cycle.
 localparam LAST_WORD = BANK_WORDS - 1;
 
 reg        compute_high;
+reg        add_high;
 reg        write_due;
 reg        read_last;
 reg        reads_done;
@@ -107,6 +109,7 @@ always @(posedge core_clk) begin
         slot_release <= 1'b0;
         avg_bank_claim <= 1'b0;
         compute_high <= 1'b0;
+        add_high <= 1'b0;
         write_due <= 1'b0;
         read_last <= 1'b0;
         reads_done <= 1'b0;
@@ -119,7 +122,8 @@ always @(posedge core_clk) begin
     end
     else begin
         compute_high <= compute_low;
-        write_due <= compute_high;
+        add_high <= compute_high;
+        write_due <= add_high;
         read_last <= read_issue;
 
         if (start) begin
@@ -169,17 +173,24 @@ assign averaging_busy = running;
 
 // UPDATE
 // A first sector loads Rs. With no shift the update gives R + (Rs - R) = Rs
-// exactly, whatever the undefined stored value is. Lanes 2 and 3 of the
-// sector are kept for the second cycle because the snapshot read data may
-// change, while the bank read data holds until this unit's next read.
+// exactly, whatever the undefined stored value is. The upper lanes of the
+// sector and of R are kept for the later cycles, because the snapshot read
+// data may change and the bank read data holds only until this unit's next
+// read returns.
 reg  [63:0] sector_high;
+reg  [63:0] stored_high;
+reg  [63:0] step;
+reg  [63:0] update_low;
+reg  [63:0] update_high;
 wire [63:0] sector_low = half ? snap_rdata[191:128] : snap_rdata[63:0];
 wire [63:0] sector_pair = compute_high ? sector_high : sector_low;
 wire [63:0] stored_pair = compute_high ? bank_rdata[127:64] : bank_rdata[63:0];
+wire [63:0] base_pair = add_high ? stored_high : bank_rdata[63:0];
 wire [2:0]  shift_used = shift & {3{~solve_first}};
-wire [63:0] update_pair;
-reg  [63:0] update_low;
-reg  [63:0] update_high;
+wire [63:0] step_pair;
+wire [63:0] sum_pair;
+wire        capture_clk;
+wire        step_clk;
 wire        low_clk;
 wire        high_clk;
 
@@ -188,33 +199,54 @@ generate
         wire [31:0] stored = stored_pair[32*lane +: 32];
         wire [31:0] sector = sector_pair[32*lane +: 32];
         wire signed [32:0] difference = {sector[31], sector} - {stored[31], stored};
-        wire signed [32:0] step = difference >>> shift_used;
+        wire signed [32:0] shifted = difference >>> shift_used;
 
-        assign update_pair[32*lane +: 32] = stored + step[31:0];
+        assign step_pair[32*lane +: 32] = shifted[31:0];
+        assign sum_pair[32*lane +: 32] = base_pair[32*lane +: 32] + step[32*lane +: 32];
     end
 endgenerate
 
-xte_clock_gate u_low_gate (
+xte_clock_gate u_capture_gate (
     .clk         (core_clk),
     .enable      (compute_low),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+);
+
+xte_clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (compute_low | compute_high),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+);
+
+xte_clock_gate u_low_gate (
+    .clk         (core_clk),
+    .enable      (compute_high),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
 );
 
 xte_clock_gate u_high_gate (
     .clk         (core_clk),
-    .enable      (compute_high),
+    .enable      (add_high),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
 );
 
-always @(posedge low_clk) begin
+always @(posedge capture_clk) begin
     sector_high <= half ? snap_rdata[255:192] : snap_rdata[127:64];
-    update_low <= update_pair;
+    stored_high <= bank_rdata[127:64];
 end
 
+always @(posedge step_clk)
+    step <= step_pair;
+
+always @(posedge low_clk)
+    update_low <= sum_pair;
+
 always @(posedge high_clk)
-    update_high <= update_pair;
+    update_high <= sum_pair;
 
 assign avg_bank_wdata = {update_high, update_low};
 

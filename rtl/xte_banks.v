@@ -158,8 +158,7 @@ end
 always @(posedge core_clk) begin
     if (bank_valid & ~bank_write)
         bank_select_macro <= bank_select;
-    if (|bank_read_macro)
-        bank_select_return <= bank_select_macro;
+    bank_select_return <= bank_select_macro;
 end
 
 assign avg_bank_rvalid = bank_read_return[0];

@@ -1,6 +1,6 @@
 // Offset solver and template commit on two multiply-accumulate units.
 module xte_solver #(
-    parameter TILE_LAGS = 4
+    parameter TILE_LAGS = 5
 ) (
     input              core_clk,
     input              rst_n,
@@ -44,7 +44,7 @@ module xte_solver #(
 );
 
 localparam TRACK_WORDS = 4 * TILE_LAGS;       // template words per track
-localparam BANK_WORDS = 2 * TILE_LAGS;        // bank words per sector_context
+localparam BANK_WORDS = 2 * TILE_LAGS;        // bank words per context
 localparam LAST_OFFSET = TRACK_WORDS - 1;
 
 localparam [3:0] IDLE          = 4'd0;
@@ -340,9 +340,11 @@ endgenerate
 // Steps 0 to 5 form num = u1 - u2 and steps 6 to 14 den = u0 + u1 + u2,
 // with bt[i] at i = step mod 3. At commit, step 2k and 2k + 1 form the
 // adjugate entry of slot k from the G values in the work registers.
-reg  [3:0] coefficient_select;     // 0 to 5 held slots, 6 to 11 work words
-reg  [2:0] work_select;
+reg  [6:0] program_entry;          // coefficient, work word
 reg        program_negate;
+
+wire [3:0] coefficient_select = program_entry[6:3];   // 0 to 5 held slots, 6 to 11 work words
+wire [2:0] work_select = program_entry[2:0];
 
 wire program_restart = commit_mode ? ~step[0] : (step == 4'd0) | (step == 4'd6);
 
@@ -350,38 +352,38 @@ always @(*) begin
     if (commit_mode) begin
         program_negate = step[0];
         case (step)
-            4'd0: begin coefficient_select = 4'd7;  work_select = 3'd2; end
-            4'd1: begin coefficient_select = 4'd10; work_select = 3'd4; end
-            4'd2: begin coefficient_select = 4'd11; work_select = 3'd4; end
-            4'd3: begin coefficient_select = 4'd9;  work_select = 3'd2; end
-            4'd4: begin coefficient_select = 4'd9;  work_select = 3'd4; end
-            4'd5: begin coefficient_select = 4'd11; work_select = 3'd1; end
-            4'd6: begin coefficient_select = 4'd6;  work_select = 3'd2; end
-            4'd7: begin coefficient_select = 4'd11; work_select = 3'd5; end
-            4'd8: begin coefficient_select = 4'd9;  work_select = 3'd5; end
-            4'd9: begin coefficient_select = 4'd6;  work_select = 3'd4; end
-            4'd10: begin coefficient_select = 4'd6; work_select = 3'd1; end
-            default: begin coefficient_select = 4'd9; work_select = 3'd3; end
+            4'd0: program_entry = {4'd7, 3'd2};
+            4'd1: program_entry = {4'd10, 3'd4};
+            4'd2: program_entry = {4'd11, 3'd4};
+            4'd3: program_entry = {4'd9, 3'd2};
+            4'd4: program_entry = {4'd9, 3'd4};
+            4'd5: program_entry = {4'd11, 3'd1};
+            4'd6: program_entry = {4'd6, 3'd2};
+            4'd7: program_entry = {4'd11, 3'd5};
+            4'd8: program_entry = {4'd9, 3'd5};
+            4'd9: program_entry = {4'd6, 3'd4};
+            4'd10: program_entry = {4'd6, 3'd1};
+            default: program_entry = {4'd9, 3'd3};
         endcase
     end
     else begin
         program_negate = (step == 4'd3) | (step == 4'd4) | (step == 4'd5);
         case (step)
-            4'd0: begin coefficient_select = 4'd1; work_select = 3'd0; end
-            4'd1: begin coefficient_select = 4'd3; work_select = 3'd1; end
-            4'd2: begin coefficient_select = 4'd4; work_select = 3'd2; end
-            4'd3: begin coefficient_select = 4'd2; work_select = 3'd0; end
-            4'd4: begin coefficient_select = 4'd4; work_select = 3'd1; end
-            4'd5: begin coefficient_select = 4'd5; work_select = 3'd2; end
-            4'd6: begin coefficient_select = 4'd0; work_select = 3'd0; end
-            4'd7: begin coefficient_select = 4'd1; work_select = 3'd1; end
-            4'd8: begin coefficient_select = 4'd2; work_select = 3'd2; end
-            4'd9: begin coefficient_select = 4'd1; work_select = 3'd0; end
-            4'd10: begin coefficient_select = 4'd3; work_select = 3'd1; end
-            4'd11: begin coefficient_select = 4'd4; work_select = 3'd2; end
-            4'd12: begin coefficient_select = 4'd2; work_select = 3'd0; end
-            4'd13: begin coefficient_select = 4'd4; work_select = 3'd1; end
-            default: begin coefficient_select = 4'd5; work_select = 3'd2; end
+            4'd0: program_entry = {4'd1, 3'd0};
+            4'd1: program_entry = {4'd3, 3'd1};
+            4'd2: program_entry = {4'd4, 3'd2};
+            4'd3: program_entry = {4'd2, 3'd0};
+            4'd4: program_entry = {4'd4, 3'd1};
+            4'd5: program_entry = {4'd5, 3'd2};
+            4'd6: program_entry = {4'd0, 3'd0};
+            4'd7: program_entry = {4'd1, 3'd1};
+            4'd8: program_entry = {4'd2, 3'd2};
+            4'd9: program_entry = {4'd1, 3'd0};
+            4'd10: program_entry = {4'd3, 3'd1};
+            4'd11: program_entry = {4'd4, 3'd2};
+            4'd12: program_entry = {4'd2, 3'd0};
+            4'd13: program_entry = {4'd4, 3'd1};
+            default: program_entry = {4'd5, 3'd2};
         endcase
     end
 end
@@ -402,8 +404,12 @@ wire [23:0] cross_value = {{16{operand_b[7]}}, operand_b[7:0]};
 wire [23:0] profile_entry = {{12{tpl_rdata[11]}}, tpl_rdata[11:0]};
 wire        adjust_shift = (phase == ADJUST) & ~adjust_issue & (shift_left != 5'd0) & ~adjust_settle;
 
-wire [23:0] x_a = collecting ? (commit_mode ? byte_a_value : operand_a[23:0]) : (profile_strobe ? profile_entry : coefficient);
-wire [23:0] y_a = collecting ? byte_a_value : (profile_strobe ? {17'b0, profile_weight} : work_a);
+// Unit A's operands follow a registered profile flag rather than the read
+// strobe, which arrives late from the template bank.
+reg         profiling;
+
+wire [23:0] x_a = collecting ? (commit_mode ? byte_a_value : operand_a[23:0]) : (profiling ? profile_entry : coefficient);
+wire [23:0] y_a = collecting ? byte_a_value : (profiling ? {17'b0, profile_weight} : work_a);
 wire [23:0] x_b = collecting ? (commit_mode ? cross_value : operand_b[23:0]) : coefficient;
 wire [23:0] y_b = collecting ? byte_b_value : work_b;
 
@@ -494,9 +500,14 @@ always @(posedge core_clk) begin
     if (!rst_n) begin
         profile_issue <= 2'd0;
         profile_strobe_second <= 1'b0;
+        profiling <= 1'b0;
         estimate_delay <= 2'b0;
     end
     else begin
+        if (divide_done & solve_active)
+            profiling <= 1'b1;
+        else if (profile_strobe & profile_strobe_second)
+            profiling <= 1'b0;
         if (divide_done & solve_active)
             profile_issue <= 2'd1;
         else if (profile_issue == 2'd1)

@@ -1,6 +1,6 @@
 module xte_average_unit_tb;
 
-parameter TILE_LAGS = 4;
+parameter TILE_LAGS = 5;
 parameter SLOTS_RUN = 400;
 
 localparam WORDS = 4 * TILE_LAGS;

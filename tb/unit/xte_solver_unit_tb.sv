@@ -1,7 +1,8 @@
 module xte_solver_unit_tb;
 
-parameter TILE_LAGS = 4;
+parameter TILE_LAGS = 5;
 parameter SOLVES = 300;
+parameter SOLVE_BUDGET = 600;
 
 localparam LAGS = 8 * TILE_LAGS;
 localparam BANK_WORDS = 2 * TILE_LAGS;
@@ -57,6 +58,10 @@ logic         pkt_tpl_we = 1'b0;
 logic [7:0]   pkt_tpl_addr = '0;
 logic [31:0]  pkt_tpl_wdata = '0;
 logic         pkt_bank_claim = 1'b0;
+logic         pkt_bank_req = 1'b0;
+logic [1:0]   pkt_bank_select = '0;
+logic [7:0]   pkt_bank_addr = '0;
+logic [127:0] pkt_bank_wdata = '0;
 
 xte_solver #(
     .TILE_LAGS (TILE_LAGS)
@@ -122,11 +127,11 @@ xte_banks banks (
     .sol_bank_select (sol_bank_select),
     .sol_bank_addr   (sol_bank_addr),
     .sol_bank_rvalid (sol_bank_rvalid),
-    .pkt_bank_req    (1'b0),
-    .pkt_bank_we     (1'b0),
-    .pkt_bank_select (2'b0),
-    .pkt_bank_addr   (8'b0),
-    .pkt_bank_wdata  (128'b0),
+    .pkt_bank_req    (pkt_bank_req),
+    .pkt_bank_we     (pkt_bank_req),
+    .pkt_bank_select (pkt_bank_select),
+    .pkt_bank_addr   (pkt_bank_addr),
+    .pkt_bank_wdata  (pkt_bank_wdata),
     .pkt_bank_rvalid (pkt_bank_rvalid),
     .bank_rdata      (bank_rdata),
     .sol_tpl_req     (sol_tpl_req),
@@ -525,6 +530,8 @@ always @(posedge core_clk) begin
             solve_cycles_total += longint'(cycles);
             records++;
             checks++;
+            if (cycles > SOLVE_BUDGET)
+                report_error($sformatf("solve took %0d cycles, budget %0d", cycles, SOLVE_BUDGET));
             if (!expected_pending)
                 report_error("record without a solve");
             if (record_word0 !== expected_word0 || record_word1 !== expected_word1 || record_word2 !== expected_word2)
@@ -546,6 +553,31 @@ always @(posedge core_clk) begin
         if (solve_ready && record_valid)
             report_error("ready while a record waits");
         record_valid_before = record_valid & ~record_taken;
+    end
+end
+
+// PACKET BANK TRAFFIC
+// Writes of running bank words now and then, each under the bank token.
+initial begin
+    wait (rst_n);
+    forever begin
+        repeat ($urandom_range(400)) @(posedge core_clk);
+        #1;
+        pkt_bank_claim = 1'b1;
+        do begin
+            @(posedge core_clk);
+            #1;
+        end while (!pkt_bank_own);
+        repeat ($urandom_range(1, 6)) begin
+            pkt_bank_req = 1'b1;
+            pkt_bank_select = 2'($urandom);
+            pkt_bank_addr = 8'($urandom_range(BANK_WORDS * CONTEXTS - 1));
+            pkt_bank_wdata = {$urandom, $urandom, $urandom, $urandom};
+            @(posedge core_clk);
+            #1;
+        end
+        pkt_bank_req = 1'b0;
+        pkt_bank_claim = 1'b0;
     end
 end
 
