@@ -347,12 +347,14 @@ The port carries request, response and record packets of at most 16 words on
 ``fab_clk``. Each direction crosses clocks through its own asynchronous FIFO of 32
 words (flop storage, Gray pointers, two-stage synchronizers). On the core side
 one parser executes requests in order, and one arbiter writes each outgoing
-packet whole, so responses and records never interleave. The core publishes the
-write pointer of the outgoing FIFO only at packet ends, so the fabric side starts
-a packet only once all of it is in the FIFO. The fabric side publishes incoming
-packets of up to 16 words whole too, so a request never holds a bank or the
-template bank while the peer stalls. A longer, malformed packet is published word
-by word from its 16th word. Requests run one word at a time, about six core
+packet whole, so responses and records never interleave. Each FIFO passes its
+Gray-coded write pointer to the reading side one word at a time, so a
+synchronizer never sees more than one bit change. The reading side starts a
+packet only when the words the pointer shows include its last word, or its 16th
+word for a longer, malformed request, and then reads the words as they arrive.
+Outgoing packets therefore leave back to back, and a request runs only once it
+is stored whole, so it never holds a bank or the template bank while the peer
+stalls. Requests run one word at a time, about six core
 cycles a word for reads and bank writes. Packet accesses to the SRAMs take
 cycles in which the averaging unit, the solver and the drain do not use them.
 Formats and outcomes are in *Habu-XTE interface*.

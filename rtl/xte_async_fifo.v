@@ -1,6 +1,7 @@
-// Asynchronous 32-word FIFO with flop storage, Gray pointers and a published write pointer.
+// Asynchronous 32-word packet FIFO with flop storage and Gray pointers, read a whole packet at a time.
 module xte_async_fifo #(
-    parameter WIDTH = 33
+    parameter WIDTH = 33,
+    parameter RELEASE_WORDS = 16   // a packet without its last word is released at this many words
 ) (
     input              scan_en,
 
@@ -8,8 +9,7 @@ module xte_async_fifo #(
     input              write_clk,
     input              write_clear,
     input              write_enable,
-    input              write_publish,  // make every word up to this one visible to the reader
-    input  [WIDTH-1:0] write_data,
+    input  [WIDTH-1:0] write_data,     // bit WIDTH-1 marks the last word of a packet
     output [5:0]       write_free,
     output             write_drained,  // every written word has been read
 
@@ -18,25 +18,24 @@ module xte_async_fifo #(
     input              read_clear,
     input              read_enable,
     output [WIDTH-1:0] read_data,
-    output             read_empty
+    output             read_empty,     // no word may be read now
+    output             read_idle       // no written word is waiting
 );
 
     localparam DEPTH = 32;
 
-    // WRITE POINTERS
+    // WRITE POINTER
     reg  [5:0] write_binary;
-    reg  [5:0] publish_gray;
+    reg  [5:0] write_gray;
     wire [5:0] write_binary_next = write_binary + 6'd1;
-    wire [5:0] write_gray_next = write_binary_next ^ {1'b0, write_binary_next[5:1]};
 
     always @(posedge write_clk) begin
         if (write_clear) begin
             write_binary <= 6'd0;
-            publish_gray <= 6'd0;
+            write_gray <= 6'd0;
         end else if (write_enable) begin
             write_binary <= write_binary_next;
-            if (write_publish)
-                publish_gray <= write_gray_next;
+            write_gray <= write_binary_next ^ {1'b0, write_binary_next[5:1]};
         end
     end
 
@@ -58,7 +57,7 @@ module xte_async_fifo #(
 
     genvar bit_index;
     generate
-        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1) begin : gray_to_binary
+        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1) begin : read_gray_to_binary
             assign read_binary_converted[bit_index] = read_binary_converted[bit_index + 1] ^ read_gray_synced[bit_index];
         end
     endgenerate
@@ -74,6 +73,7 @@ module xte_async_fifo #(
     // STORAGE
     // One clock gate per word replaces a load-enable multiplexer on every storage flop.
     wire [WIDTH*DEPTH-1:0] storage;
+    wire [DEPTH-1:0]       storage_last;
 
     genvar entry;
     generate
@@ -92,33 +92,66 @@ module xte_async_fifo #(
                 data <= write_data;
 
             assign storage[entry*WIDTH +: WIDTH] = data;
+            assign storage_last[entry] = data[WIDTH-1];
         end
     endgenerate
 
-    // READ POINTERS
-    reg  [5:0] read_binary;
-    wire [5:0] read_binary_next = read_binary + 6'd1;
-    wire [5:0] publish_gray_synced;
-
-    always @(posedge read_clk) begin
-        if (read_clear) begin
-            read_binary <= 6'd0;
-            read_gray <= 6'd0;
-        end else if (read_enable) begin
-            read_binary <= read_binary_next;
-            read_gray <= read_binary_next ^ {1'b0, read_binary_next[5:1]};
-        end
-    end
+    // WRITE POINTER INTO READ DOMAIN
+    wire [5:0] write_gray_synced;
+    wire [5:0] write_binary_seen;
 
     xte_sync #(
         .WIDTH (6)
     ) u_write_pointer_sync (
         .clk      (read_clk),
-        .data_in  (publish_gray),
-        .data_out (publish_gray_synced)
+        .data_in  (write_gray),
+        .data_out (write_gray_synced)
     );
 
-    assign read_empty = (read_gray == publish_gray_synced);
+    assign write_binary_seen[5] = write_gray_synced[5];
+
+    generate
+        for (bit_index = 4; bit_index >= 0; bit_index = bit_index - 1) begin : write_gray_to_binary
+            assign write_binary_seen[bit_index] = write_binary_seen[bit_index + 1] ^ write_gray_synced[bit_index];
+        end
+    endgenerate
+
+    // READ POINTER
+    reg  [5:0] read_binary;
+    reg        read_in_packet;
+    wire [5:0] read_binary_next = read_binary + 6'd1;
+
+    always @(posedge read_clk) begin
+        if (read_clear) begin
+            read_binary <= 6'd0;
+            read_gray <= 6'd0;
+            read_in_packet <= 1'b0;
+        end else if (read_enable) begin
+            read_binary <= read_binary_next;
+            read_gray <= read_binary_next ^ {1'b0, read_binary_next[5:1]};
+            read_in_packet <= !read_data[WIDTH-1];
+        end
+    end
+
+    // PACKET RELEASE
+    // The write pointer crosses one word at a time, and a packet is started only once the words it shows
+    // hold a last word, so a packet's words are all readable from its first. Entry i lies between the
+    // pointers when the write pointer has passed it once more than the read pointer.
+    reg  [DEPTH-1:0] visible;
+    integer          position;
+
+    always @(*) begin
+        for (position = 0; position < DEPTH; position = position + 1)
+            visible[position] = write_binary_seen[5] ^ (position[4:0] < write_binary_seen[4:0]) ^ read_binary[5] ^ (position[4:0] < read_binary[4:0]);
+    end
+
+    wire [5:0] words_visible = write_binary_seen - read_binary;
+    wire       packet_ready = |(visible & storage_last) || (words_visible >= RELEASE_WORDS);
+    wire       word_waiting = (read_gray != write_gray_synced);
+
+    assign read_empty = !word_waiting || (!read_in_packet && !packet_ready);
+    assign read_idle = !word_waiting;
+
     // READ SELECT
     reg [WIDTH-1:0] selected;
     integer         index;

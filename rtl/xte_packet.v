@@ -92,7 +92,6 @@ module xte_packet #(
     // INPUT FIFO
     wire        in_fab_clear;
     wire        in_write;
-    wire        in_publish;
     wire [32:0] in_write_data;
     wire [5:0]  in_free;
     wire        in_drained;
@@ -100,7 +99,10 @@ module xte_packet #(
     wire        in_read;
     wire [32:0] in_read_data;
     wire        in_empty;
+    wire        in_idle;
 
+    // The core starts a request only once it is stored whole, or its 16th word for a malformed longer one,
+    // so it never holds a memory token while the peer stalls.
     xte_async_fifo #(
         .WIDTH (33)
     ) u_in_fifo (
@@ -108,7 +110,6 @@ module xte_packet #(
         .write_clk     (fab_clk),
         .write_clear   (in_fab_clear),
         .write_enable  (in_write),
-        .write_publish (in_publish),
         .write_data    (in_write_data),
         .write_free    (in_free),
         .write_drained (in_drained),
@@ -116,13 +117,13 @@ module xte_packet #(
         .read_clear    (in_core_clear),
         .read_enable   (in_read),
         .read_data     (in_read_data),
-        .read_empty    (in_empty)
+        .read_empty    (in_empty),
+        .read_idle     (in_idle)
     );
 
     // OUTPUT FIFO
     wire        out_core_clear;
     wire        out_write;
-    wire        out_publish;
     wire [32:0] out_write_data;
     wire [5:0]  out_free;
     wire        out_drained;
@@ -130,6 +131,7 @@ module xte_packet #(
     wire        out_read;
     wire [32:0] out_read_data;
     wire        out_empty;
+    wire        out_idle;
 
     xte_async_fifo #(
         .WIDTH (33)
@@ -138,7 +140,6 @@ module xte_packet #(
         .write_clk     (core_clk),
         .write_clear   (out_core_clear),
         .write_enable  (out_write),
-        .write_publish (out_publish),
         .write_data    (out_write_data),
         .write_free    (out_free),
         .write_drained (out_drained),
@@ -146,7 +147,8 @@ module xte_packet #(
         .read_clear    (out_fab_clear),
         .read_enable   (out_read),
         .read_data     (out_read_data),
-        .read_empty    (out_empty)
+        .read_empty    (out_empty),
+        .read_idle     (out_idle)
     );
 
     // FABRIC SIDE
@@ -166,14 +168,14 @@ module xte_packet #(
         .closed        (closed),
         .in_clear      (in_fab_clear),
         .in_write      (in_write),
-        .in_publish    (in_publish),
         .in_write_data (in_write_data),
         .in_free       (in_free),
         .in_drained    (in_drained),
         .out_clear     (out_fab_clear),
         .out_read      (out_read),
         .out_read_data (out_read_data),
-        .out_empty     (out_empty)
+        .out_empty     (out_empty),
+        .out_idle      (out_idle)
     );
 
     // CORE SIDE
@@ -190,9 +192,9 @@ module xte_packet #(
         .in_read               (in_read),
         .in_read_data          (in_read_data),
         .in_empty              (in_empty),
+        .in_idle               (in_idle),
         .out_clear             (out_core_clear),
         .out_write             (out_write),
-        .out_publish           (out_publish),
         .out_write_data        (out_write_data),
         .out_free              (out_free),
         .out_drained           (out_drained),

@@ -16,11 +16,11 @@ module xte_packet_core #(
     output                     in_read,
     input  [32:0]              in_read_data,
     input                      in_empty,
+    input                      in_idle,
 
     // OUTPUT FIFO WRITE SIDE
     output                     out_clear,
     output                     out_write,
-    output                     out_publish,
     output [32:0]              out_write_data,
     input  [5:0]               out_free,
     input                      out_drained,
@@ -136,7 +136,7 @@ module xte_packet_core #(
         .data_out (closed_synced)
     );
 
-    wire leave_parked = !close_request && in_empty && out_drained;
+    wire leave_parked = !close_request && in_idle && out_drained;
 
     // The close request is latched, so a reset shorter than the handshake still parks the port
     always @(posedge core_clk) begin
@@ -675,9 +675,7 @@ module xte_packet_core #(
             out_data <= read_word;
     end
 
-    // Publishing only at packet ends lets the fabric side start a packet only when all of it is stored
     assign out_write = out_valid;
-    assign out_publish = out_last;
     assign out_write_data = {out_last, out_data};
 
 endmodule

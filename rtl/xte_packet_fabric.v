@@ -21,7 +21,6 @@ module xte_packet_fabric (
     // INPUT FIFO WRITE SIDE
     output        in_clear,
     output        in_write,
-    output        in_publish,
     output [32:0] in_write_data,
     input  [5:0]  in_free,
     input         in_drained,
@@ -30,7 +29,8 @@ module xte_packet_fabric (
     output        out_clear,
     output        out_read,
     input  [32:0] out_read_data,
-    input         out_empty
+    input         out_empty,
+    input         out_idle
 );
 
     localparam STATE_CLOSED  = 2'd0;
@@ -62,7 +62,6 @@ module xte_packet_fabric (
     reg        capture_last;
     reg [31:0] capture_data;
     reg        in_packet;
-    reg [3:0]  in_count;
 
     always @(posedge fab_clk)
         capture_data <= pkt_in_data;
@@ -81,23 +80,14 @@ module xte_packet_fabric (
     wire in_packet_now = capture_valid ? !capture_last : in_packet;
 
     // INPUT FIFO WRITE
-    // A request of up to 16 words is published whole, so the core never holds a memory token while the
-    // peer stalls. Longer packets are malformed and are published word by word from the sixteenth on.
     assign in_write = capture_valid && (state == STATE_OPEN);
-    assign in_publish = capture_last || (in_count == 4'd15);
     assign in_write_data = {capture_last, capture_data};
 
     always @(posedge fab_clk) begin
-        if (!fab_rst_n || (state == STATE_CLOSED)) begin
+        if (!fab_rst_n || (state == STATE_CLOSED))
             in_packet <= 1'b0;
-            in_count <= 4'd0;
-        end else if (capture_valid) begin
+        else if (capture_valid)
             in_packet <= !capture_last;
-            if (capture_last)
-                in_count <= 4'd0;
-            else if (in_count != 4'd15)
-                in_count <= in_count + 4'd1;
-        end
     end
 
     // OUTPUT PIN REGISTERS
@@ -133,7 +123,7 @@ module xte_packet_fabric (
 
     // PORT STATE
     wire closing_done = !in_packet_now && !in_ready && !out_packet && !out_valid;
-    wire reopen = pointers_cleared && parked_synced && !close_request_synced && in_drained && out_empty;
+    wire reopen = pointers_cleared && parked_synced && !close_request_synced && in_drained && out_idle;
 
     reg [1:0] state_next;
 

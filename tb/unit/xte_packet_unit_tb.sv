@@ -20,7 +20,7 @@ int errors = 0;
 
 task automatic fail(string message);
     if (errors < 20)
-        $display("ERROR %0t ns: %s", $realtime, message);
+        $display("ERROR %0.1f ns: %s", $realtime, message);
     errors++;
 endtask
 
@@ -699,6 +699,46 @@ initial begin
     end
 end
 
+// CROSSING CHECKS
+// Every value entering a pointer synchronizer differs in at most one bit from the value one source cycle
+// before, so a sample taken while it changes is either of two neighbouring counts. Only the edge at which
+// a clear parks the pointers is exempt, because the reader is closed then. Values are seen before each edge.
+int gray_steps = 0;
+
+task automatic check_gray(string name, logic [5:0] previous, logic [5:0] current, bit cleared);
+    if (!cleared && $countones(previous ^ current) > 1)
+        fail($sformatf("%s steps from %b to %b in one cycle", name, previous, current));
+    if (!cleared && previous != current)
+        gray_steps++;
+endtask
+
+logic [5:0] in_write_gray = '0;
+logic [5:0] in_read_gray = '0;
+logic [5:0] out_write_gray = '0;
+logic [5:0] out_read_gray = '0;
+bit         in_write_cleared = 1'b0;
+bit         in_read_cleared = 1'b0;
+bit         out_write_cleared = 1'b0;
+bit         out_read_cleared = 1'b0;
+
+always @(posedge core_clk) begin
+    check_gray("input FIFO read pointer", in_read_gray, dut.u_in_fifo.u_read_pointer_sync.data_in, in_read_cleared);
+    check_gray("output FIFO write pointer", out_write_gray, dut.u_out_fifo.u_write_pointer_sync.data_in, out_write_cleared);
+    in_read_gray <= dut.u_in_fifo.u_read_pointer_sync.data_in;
+    out_write_gray <= dut.u_out_fifo.u_write_pointer_sync.data_in;
+    in_read_cleared <= dut.u_in_fifo.read_clear;
+    out_write_cleared <= dut.u_out_fifo.write_clear;
+end
+
+always @(posedge fab_clk) begin
+    check_gray("input FIFO write pointer", in_write_gray, dut.u_in_fifo.u_write_pointer_sync.data_in, in_write_cleared);
+    check_gray("output FIFO read pointer", out_read_gray, dut.u_out_fifo.u_read_pointer_sync.data_in, out_read_cleared);
+    in_write_gray <= dut.u_in_fifo.u_write_pointer_sync.data_in;
+    out_read_gray <= dut.u_out_fifo.u_read_pointer_sync.data_in;
+    in_write_cleared <= dut.u_in_fifo.write_clear;
+    out_read_cleared <= dut.u_out_fifo.read_clear;
+end
+
 // REQUEST GENERATION
 function automatic logic [31:0] header(logic [3:0] opcode, logic [3:0] length, logic [23:0] address);
     return {opcode, length, address};
@@ -821,7 +861,7 @@ endtask
 int core_quiet;
 
 always @(posedge core_clk)
-    if (dut.u_core.state == 4'd0 && !dut.u_core.in_valid && dut.u_core.in_empty && !pkt_in_valid)
+    if (dut.u_core.state == 4'd0 && !dut.u_core.in_valid && dut.u_core.in_idle && !pkt_in_valid)
         core_quiet <= core_quiet + 1;
     else
         core_quiet <= 0;
@@ -1119,7 +1159,7 @@ task automatic random_reset_case(int iteration);
     // the peer offers nothing more from before the reset, and everything still running drains
     send_queue.delete();
     wait_open(6000, where);
-    while (have_packet || core_quiet < 10 || !dut.u_out_fifo.read_empty || pkt_out_valid || dut.u_core.arbiter != 3'd0)
+    while (have_packet || core_quiet < 10 || !dut.u_out_fifo.read_idle || pkt_out_valid || dut.u_core.arbiter != 3'd0)
         wait_core(1);
     wait_core(100);
     if (packet_words.size() != 0)
@@ -1255,6 +1295,7 @@ initial begin
         report_case_counts("reset_both");
     end
 
+    $display("crossings: %0d Gray pointer steps checked", gray_steps);
     if (errors == 0)
         $display("UNIT PASS");
     else
