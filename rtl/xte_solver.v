@@ -482,26 +482,28 @@ wire [11:0] position_of_ratio = zero ? 12'd2048 : (saturated ? {12{~negative}} :
 
 // PROFILE AND ESTIMATE
 // off = (P0 x (64 - f) + P1 x f) >>> 6 equals P0 + (((P1 - P0) x f) >>> 6).
-reg  [1:0]  estimate_delay;
+// The trim sum is registered before saturation, because the add and the
+// saturation together missed the period by 140 ps after placement.
+reg  [2:0]  estimate_delay;
+reg  [11:0] trim;
+reg  [12:0] estimate_sum;
 reg  [11:0] estimate_a;
 reg  [11:0] estimate_b;
 reg  [1:0]  zero_den;
 reg  [1:0]  ratio_sat;
 reg  [1:0]  est_sat;
 
-wire [11:0] trim = profile_reader ? trim_b : trim_a;
-wire [12:0] estimate_sum = {total_a[17], total_a[17:6]} + {trim[11], trim};
 wire        estimate_high = ~estimate_sum[12] & estimate_sum[11];
 wire        estimate_low = estimate_sum[12] & ~estimate_sum[11];
 wire [11:0] estimate = estimate_high ? 12'h7FF : (estimate_low ? 12'h800 : estimate_sum[11:0]);
-wire        estimate_ready = estimate_delay[1];
+wire        estimate_ready = estimate_delay[2];
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
         profile_issue <= 2'd0;
         profile_strobe_second <= 1'b0;
         profiling <= 1'b0;
-        estimate_delay <= 2'b0;
+        estimate_delay <= 3'b0;
     end
     else begin
         if (divide_done & solve_active)
@@ -516,7 +518,7 @@ always @(posedge core_clk) begin
             profile_issue <= 2'd0;
         if (profile_strobe)
             profile_strobe_second <= ~profile_strobe_second;
-        estimate_delay <= {estimate_delay[0], profile_strobe & profile_strobe_second};
+        estimate_delay <= {estimate_delay[1:0], profile_strobe & profile_strobe_second};
     end
 end
 
@@ -524,9 +526,12 @@ always @(posedge core_clk) begin
     if (divide_done & solve_active) begin
         profile_position <= position_of_ratio;
         profile_reader <= reader_b;
+        trim <= reader_b ? trim_b : trim_a;
         zero_den[reader_b] <= zero;
         ratio_sat[reader_b] <= saturated;
     end
+    if (estimate_delay[1])
+        estimate_sum <= {total_a[17], total_a[17:6]} + {trim[11], trim};
     if (estimate_ready) begin
         est_sat[profile_reader] <= estimate_high | estimate_low;
         if (profile_reader)
