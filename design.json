@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/xte_top/config.mk",
     "sdc": [
-      "constraints/xte_top_func.sdc"
+      "flow/xte_top/xte_top_func.sdc"
     ]
   },
   "goal": {
