@@ -3,6 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include flow/xte_top/top.mk
 
 .PHONY: check cases model-test unit bench-top bench-tile early floorplan-check signoff views
 
@@ -29,12 +30,12 @@ bench-tile:
 	$(SIGNOFF) run signoff/xte_tile.toml --only lock,design,bench,mutants --out build/signoff_ci/xte_tile
 
 # SIGNOFF, EARLY
-early: tile-place
+early: tile-place top-synth
 	$(SIGNOFF) run signoff/xte_tile.toml --early build/flow_tile/xte_tile_placed.odb --out build/signoff_ci/xte_tile_early
 	$(SIGNOFF) run signoff/xte_top.toml --early build/flow_top/results/asap7/xte_top/base/1_2_yosys.v --out build/signoff_ci/xte_top_early
 
 floorplan-check: tile-place
-	sh scripts/check_floorplan.sh build/flow_tile/xte_tile_placed.odb
+	$(MAKE) tile-check
 
 # FULL SIGNOFF
 signoff:

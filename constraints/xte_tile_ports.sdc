@@ -7,7 +7,7 @@ set_timing_derate -late 1.05 -net_delay
 # DRIVERS AND LOADS
 set tile_inputs [all_inputs -no_clocks]
 set tile_outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tile_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $tile_outputs
 
 # STREAM, DRAIN AND SCAN PORTS
@@ -15,6 +15,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set period [get_property [get_clocks core_clk] period]
 set_input_delay {*}$outside -max [expr {0.45 * $period}] $tile_inputs
-set_input_delay {*}$outside -min 20 $tile_inputs
+set_input_delay {*}$outside -min 40 $tile_inputs
 set_output_delay {*}$outside -max [expr {0.65 * $period}] $tile_outputs
-set_output_delay {*}$outside -min -20 $tile_outputs
+set_output_delay {*}$outside -min -40 $tile_outputs

@@ -37,8 +37,8 @@ if {$setup_issues ne ""} {
 # MACROS
 set macro_orients [expr {[info exists ::env(XTE_MACRO_ORIENTS)] ? $::env(XTE_MACRO_ORIENTS) : {R0 MY}}]
 set core [$block getCoreArea]
-set grid [[ord::get_db] getTech]
-set grid [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+set tech [[ord::get_db] getTech]
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

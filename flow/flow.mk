@@ -15,7 +15,7 @@ TILE_WORK = $(XTE_ROOT)/build/flow_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/xte_tile/base
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_tile/config.mk WORK_HOME=$(TILE_WORK)
 
-.PHONY: tile-synth tile-place tile-cts tile-route tile-final tile-views
+.PHONY: tile-synth tile-place tile-cts tile-route tile-final tile-views tile-check
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -23,7 +23,7 @@ tile-synth:
 tile-place:
 	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed \
-		XTE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb XTE_SDC=constraints/xte_tile_flow.sdc XTE_CHECK_DIR=$(TILE_WORK)
+		XTE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb XTE_SDC=constraints/xte_tile_func.sdc XTE_CHECK_DIR=$(TILE_WORK)
 	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_WORK)/xte_tile_placed.odb
 
 tile-cts:
@@ -34,3 +34,15 @@ tile-route:
 
 tile-final:
 	$(TILE_ORFS) finish
+
+tile-views: tile-final
+	for corner in slow typical fast; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TILE_RESULTS)/6_final.odb XTE_SPEF=$(TILE_RESULTS)/6_final.spef \
+			XTE_SDC=constraints/xte_tile_func.sdc XTE_VIEW_DIR=$(TILE_WORK)/views || exit 1; \
+	done
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/views/xte_tile.gds
+
+tile-check:
+	THREADS=$(FLOW_THREADS) sh $(XTE_ROOT)/scripts/check_floorplan.sh $(or $(ODB),$(TILE_WORK)/xte_tile_placed.odb)
+

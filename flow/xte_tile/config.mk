@@ -6,7 +6,7 @@ export DESIGN_NAME = xte_tile
 export DESIGN_NICKNAME = xte_tile
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(XTE_ROOT)/rtl/xte_tile*.v)) $(XTE_ROOT)/rtl/xte_clock_gate.v
-export SDC_FILE = $(XTE_ROOT)/constraints/xte_tile_flow.sdc
+export SDC_FILE = $(XTE_ROOT)/constraints/xte_tile_func.sdc
 export XTE_SDC = $(SDC_FILE)
 
 # CORNERS
@@ -29,12 +29,14 @@ export PDN_TCL = $(XTE_TILE_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = $(XTE_TILE_DIR)/slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(XTE_TILE_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(XTE_ROOT)/flow/common/resize_setup.tcl
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(XTE_ROOT)/flow/common/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XTE_ROOT)/flow/common/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 9
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -3,6 +3,10 @@
 # south through the west half of its quarter and back north through the east
 # half, so both ends sit near its pins on the north edge. SDFH has only QN, so
 # every flop inverts the shifted data.
+#
+# A chain takes its free-running flops first and its clock-gated flops after
+# them. The gated branches arrive a little earlier at the fast corner, so a
+# shift from a gated flop into a free-running one would need hold buffers.
 set block [ord::get_db_block]
 set chain_count 4
 
@@ -22,7 +26,13 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    set gated 0
+    foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst $gated]
   }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -34,11 +44,18 @@ puts $report [format "%-6s %7s %8s" chain flops inverted]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set quarter [lrange $flops $first $last]
-  set half [expr {[llength $quarter] / 2}]
-  set order [concat \
-    [lsort -integer -decreasing -index 1 [lrange $quarter 0 [expr {$half - 1}]]] \
-    [lsort -integer -index 1 [lrange $quarter $half end]]]
+  set order {}
+  foreach gated {0 1} {
+    set group {}
+    foreach entry [lrange $flops $first $last] {
+      if {[lindex $entry 3] == $gated} {
+        lappend group $entry
+      }
+    }
+    set half [expr {[llength $group] / 2}]
+    lappend order {*}[lsort -integer -decreasing -index 1 [lrange $group 0 [expr {$half - 1}]]]
+    lappend order {*}[lsort -integer -index 1 [lrange $group $half end]]
+  }
 
   # Scan input, buffered at the port
   set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -96,30 +96,46 @@ foreach inst [$block getInsts] {
 }
 
 # LAG COLUMNS
-# Rows per bit follow from the core height. Within a bit slice, the
-# accumulator and drain register of each product type take rows of their own,
-# so no row carries more than one register of the slice.
+# Rows per bit follow from the core height. A bit slice of a lag column holds
+# the product-sum pair, accumulator and drain register of every product type
+# for that bit, spread evenly over the slice's rows and never more than two to
+# a row, so the product sums of the low bits and the adders sit beside them.
 set lag_count 0
+set slices {}
+set roles {pair_sum 0 pair_carry 1 acc 2 drain 3}
 foreach inst [$block getInsts] {
-  if {[regexp {^lag\[([0-9]+)\]\.} [string map {\\ {}} [$inst getName]] -> lag]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^lag\[([0-9]+)\]\.product\[([0-9]+)\]\.(pair_sum|pair_carry|acc|drain)\[([0-9]+)\]} $name -> lag kind role bit]} {
     set lag_count [expr {max($lag_count, $lag + 1)}]
+    dict lappend slices "$lag $bit" [list [expr {4 * $kind + [dict get $roles $role]}] $inst]
   }
 }
 set rows_per_bit [expr {$row_count / 32}]
 set lag_left [expr {$column_left + [ord::microns_to_dbu 3.0]}]
 set lag_width [expr {($core_right - $lag_left) / $lag_count}]
+set pair_offset [ord::microns_to_dbu 0.9]
 
 set slice_count 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^lag\[([0-9]+)\]\.product\[([0-9]+)\]\.(acc|drain)\[([0-9]+)\]} $name -> lag kind role bit]} {
-    continue
+dict for {key members} $slices {
+  lassign $key lag bit
+  set members [lsort -integer -index 0 $members]
+  set count [llength $members]
+  set center [expr {$lag_left + $lag * $lag_width + $lag_width / 2}]
+  set rows {}
+  for {set slot 0} {$slot < $count} {incr slot} {
+    lappend rows [expr {$bit * $rows_per_bit + $slot * $rows_per_bit / $count}]
   }
-  set slot [expr {2 * $kind + ($role eq "drain")}]
-  set row [expr {$bit * $rows_per_bit + ($rows_per_bit - 8) / 2 + $slot}]
-  set x [expr {$lag_left + $lag * $lag_width + $lag_width / 2 - [[$inst getMaster] getWidth] / 2}]
-  place_in_row $inst $row $x
-  incr slice_count
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set inst [lindex $members $slot 1]
+    set row [lindex $rows $slot]
+    set side 0
+    if {[llength [lsearch -all $rows $row]] > 1} {
+      set side [expr {[lindex $rows [expr {$slot - 1}]] == $row ? 1 : -1}]
+    }
+    set x [expr {$center + $side * $pair_offset - [[$inst getMaster] getWidth] / 2}]
+    place_in_row $inst $row $x
+    incr slice_count
+  }
 }
 
 utl::info FLW 922 "Fixed $column_count delay-line registers and $slice_count slice registers in $lag_count lag columns of $rows_per_bit rows per bit."

@@ -1,0 +1,58 @@
+XTE_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export XTE_ROOT ?= $(abspath $(XTE_TOP_DIR)/../..)
+export XTE_TILE_VIEWS ?= $(XTE_ROOT)/build/flow_tile/views
+
+# DESIGN
+export DESIGN_NAME = xte_top
+export DESIGN_NICKNAME = xte_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(XTE_ROOT)/rtl/*.v))
+export SDC_FILE = $(XTE_TOP_DIR)/xte_top_flow.sdc
+export XTE_SDC = $(SDC_FILE)
+
+# MACROS
+# The tile is hardened on its own and enters as its abstract. The SRAM views
+# are typical only and serve both corners.
+export SYNTH_BLACKBOXES = xte_tile
+XTE_SRAMS = fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+XTE_SRAM_LIBS = $(foreach sram,$(XTE_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(XTE_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(XTE_TILE_VIEWS)/xte_tile.lef
+export ADDITIONAL_LIBS = $(XTE_SRAM_LIBS)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(XTE_SRAM_LIBS) $(XTE_TILE_VIEWS)/xte_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(XTE_SRAM_LIBS) $(XTE_TILE_VIEWS)/xte_tile_fast.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(XTE_TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(XTE_TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(XTE_TOP_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(XTE_TOP_DIR)/macros.tcl
+# Rows stop 2.6 um short of every macro, half a tile channel, so that the
+# channels get neither rows nor cells.
+export MACRO_ROWS_HALO_X = 2.6
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(XTE_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(XTE_TOP_DIR)/bumps.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(XTE_TOP_DIR)/band.tcl
+export POST_GLOBAL_PLACE_TCL = $(XTE_TOP_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(XTE_TOP_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(XTE_TOP_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+XTE_TOP_MK := $(lastword $(MAKEFILE_LIST))
+XTE_ROOT ?= $(abspath $(dir $(XTE_TOP_MK))/../..)
+TOP_THREADS ?= 6
+SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, which has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_MAKE = cd $(XTE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_THREADS) XTE_ROOT=$(XTE_ROOT)
+
+# TILE VIEWS
+# Views come from the newest tile database there is.
+TILE_RESULTS = $(XTE_ROOT)/build/flow_tile/results/asap7/xte_tile/base
+TILE_VIEWS = $(XTE_ROOT)/build/flow_tile/views
+TILE_VIEW_SOURCE = $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb) \
+	$(XTE_ROOT)/build/flow_tile/xte_tile_placed.odb))
+TILE_VIEW_FILES = $(TILE_VIEWS)/xte_tile.lef $(addprefix $(TILE_VIEWS)/xte_tile_,slow.lib fast.lib typical.lib)
+TILE_VIEW_MAKE = $(TOP_MAKE) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_tile/config.mk WORK_HOME=$(TOP_WORK)/tile_views \
+	run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/tile_abstract.tcl XTE_TILE_ODB=$(TILE_VIEW_SOURCE) \
+	XTE_VIEW_SDC=$(XTE_ROOT)/flow/xte_top/tile_views.sdc XTE_VIEW_DIR=$(TILE_VIEWS)
+
+.PHONY: tile-abstract top-synth top-place
+
+tile-abstract: $(TILE_VIEW_FILES)
+
+# One session a corner, so that no view takes another corner's delays.
+$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) $(XTE_ROOT)/flow/xte_top/tile_abstract.tcl $(XTE_ROOT)/flow/xte_top/tile_views.sdc
+	@test -n "$(TILE_VIEW_SOURCE)" || { echo "No tile database in $(TILE_RESULTS)"; exit 1; }
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_VIEW_MAKE) CORNERS=slow XTE_WRITE_LEF=1 RUN_LOG_NAME_STEM=view_slow
+	$(TILE_VIEW_MAKE) CORNERS=fast RUN_LOG_NAME_STEM=view_fast
+	$(TILE_VIEW_MAKE) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' RUN_LOG_NAME_STEM=view_typical
+
+# TOP
+TOP_WORK = $(XTE_ROOT)/build/flow_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/xte_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/xte_top/base
+TOP_SDC_FILES = $(wildcard $(XTE_ROOT)/flow/xte_top/xte_top_*.sdc)
+TOP_ORFS = $(TOP_MAKE) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_top/config.mk WORK_HOME=$(TOP_WORK) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+top-synth: tile-abstract
+	$(TOP_ORFS) synth
+
+# The flow reads the SDC once, at synthesis. A changed SDC part is brought in
+# by a fresh copy, which reruns the stages from the synthesized database on.
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC_FILES)
+	test ! -f $@ || cp $(XTE_ROOT)/flow/xte_top/xte_top_flow.sdc $@
+
+top-place: top-synth $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/xte_top_placed.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed \
+		XTE_ODB=$(TOP_WORK)/xte_top_placed.odb XTE_SDC=flow/xte_top/xte_top_flow.sdc XTE_CHECK_DIR=$(TOP_WORK)
+	$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed \
+		XTE_ODB=$(TOP_WORK)/xte_top_placed.odb XTE_REPORT_DIR=$(TOP_WORK)
+	$(PYTHON_EXE) $(XTE_ROOT)/flow/xte_top/layout_picture.py $(TOP_WORK)/xte_top_placed.boxes $(TOP_WORK)/xte_top_placed.png
+	cp $(TOP_REPORTS)/power_sources.toml $(TOP_WORK)/power_sources.toml
+	$(SIGNOFF) run signoff/xte_top.toml --early $(TOP_WORK)/xte_top_placed.odb --out $(TOP_WORK)/early
