@@ -469,7 +469,9 @@ Tile
 ~~~~
 
 The tile is logic only, at 58% utilization with a width to height of about 1:2.
-The final size is set from the first synthesis in the run records. Data runs
+The floorplan script sizes it from the synthesized cells with their scan flops:
+3,266 um2 / 0.58 gives a core of 53.1 x 106.1 um (393 rows of 0.27 um) and a die
+of 54.2 x 107.2 um. Data runs
 west to east, and clock and control run north to south across it, as in the
 datapath cells of *Recent Work in VLSI Elements for Digital Implementations of
 Artificial Neural Networks* (Section 3.2). The stream pins fill the
@@ -489,7 +491,10 @@ fits. Signals route on M1 to M6, and the grid ends on M6 or M7.
 Top
 ~~~
 
-The die is about 430 x 190 um. The tile row runs along the south edge with tile
+Across, the die holds about 15 um of feeder, eight 54.2 um tiles with seven
+5 um channels and 8 um of output register, and up, the 107.2 um tile row, a
+12 um band and the 84 um SRAM strip. With margins that is about 490 x 206 um
+(101,478 um2), larger than the 430 x 190 um planned for the 4-lag tile. The tile row runs along the south edge with tile
 0 at the west, all in R0, with plain 5 um channels (no cells), so each output pin
 faces the next tile's input pin. The feeder sits west of tile 0 and the output
 register east of tile 7. A band of about 12 um above the row holds the drain
