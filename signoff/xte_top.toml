@@ -175,6 +175,57 @@ sources.VSS = [
   ["M9", 466.165, 182.040], ["M9", 466.165, 186.040], ["M9", 466.165, 190.040], ["M9", 466.165, 194.040],
 ]
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Scan ports take 40% of their clock's period each way, as the constraints state.
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3555]
+output_ns = [0.0, 0.3555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode keeps the functional budgets of the data ports.
+[[timing.port]]
+name = "smp_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "smp_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+load_ff = 4.0
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and scan enable.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 
