@@ -140,7 +140,6 @@ endgenerate
 reg [2:0] bank_read_macro;
 reg [2:0] bank_read_return;
 reg [1:0] bank_select_macro;
-reg [1:0] bank_select_return;
 
 always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -158,13 +157,33 @@ end
 always @(posedge core_clk) begin
     if (bank_valid & ~bank_write)
         bank_select_macro <= bank_select;
-    bank_select_return <= bank_select_macro;
 end
+
+// Each 32-bit lane gets its own one-hot copy of the return select, kept apart
+// in synthesis. One shared select needed five buffer levels to reach the 128
+// multiplexers and missed the averaging step by 126 ps after placement.
+genvar lane_index;
+generate
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : read_lane
+        (* keep *) reg [3:0] pick;
+        wire [31:0] lane_0 = bank_read_data[32*lane_index +: 32];
+        wire [31:0] lane_1 = bank_read_data[128 + 32*lane_index +: 32];
+        wire [31:0] lane_2 = bank_read_data[256 + 32*lane_index +: 32];
+        wire [31:0] lane_3 = bank_read_data[384 + 32*lane_index +: 32];
+
+        always @(posedge core_clk)
+            pick <= 4'b0001 << bank_select_macro;
+
+        assign bank_rdata[32*lane_index +: 32] = (lane_0 & {32{pick[0]}})
+                                               | (lane_1 & {32{pick[1]}})
+                                               | (lane_2 & {32{pick[2]}})
+                                               | (lane_3 & {32{pick[3]}});
+    end
+endgenerate
 
 assign avg_bank_rvalid = bank_read_return[0];
 assign sol_bank_rvalid = bank_read_return[1];
 assign pkt_bank_rvalid = bank_read_return[2];
-assign bank_rdata = bank_read_data[128*bank_select_return +: 128];
 
 // TEMPLATE REQUEST REGISTER
 wire sol_tpl_access = sol_tpl_own & sol_tpl_req;
