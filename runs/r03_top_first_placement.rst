@@ -1,5 +1,5 @@
-R03: first placement of the top
-===============================
+R03: first placements of the top
+================================
 
 The top was synthesized with the tile as a black box and placed with the tile's
 abstract written from the R02 database (``make top-place``, 6 threads). The
@@ -50,3 +50,25 @@ limit is 34,000 and synthesis may hold 1.5 times that). The largest parts are
 the solver with its two 24 x 24 multiply-accumulate units (about 9,400 cells),
 the packet port with two 32-word flop FIFOs (about 7,500) and the averaging unit
 (about 2,700).
+
+Second placement
+----------------
+
+With the solver fix in (RTL 2e13a1f, same flow), the top placed again at
+23:25 with 33,387 own cells, 22.4% SLVT and 58.7% utilization. Setup at SS with
+ideal clocks was -125.7 ps (TNS -15.9 ns), hold -39.5 ps. The estimate path was
+gone, and the worst path now ran from the bank read select to the averaging
+step::
+
+    u_banks.bank_select_return[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)    62.5   62.5 v
+    place11311/Y (BUFx3_ASAP7_75t_L)                  (fifth buffer)  53.5  327.1 v
+    _37174_/Y (MAJx2_ASAP7_75t_SL)                                    38.0  790.5 v
+    u_average.step[22]$_DFF_P_/D                                            958.6 ^
+                                                                         -125.7 slack (VIOLATED)
+
+The select register drove the 4:1 multiplexers of all 128 read-data bits, and
+the placer needed five buffer levels (265 ps) to reach them before the 33-bit
+difference and the shift. Commit cee866a gives each 32-bit lane its own one-hot
+copy of the select, kept apart in synthesis, so each copy drives 32
+multiplexers. The bench passes with it. The top has not been placed with it,
+so whether the top now comes within 5% of the period is open.

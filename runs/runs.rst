@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slacks are the flow's own at SS (setup)
 and FF (hold), with 5% derates and the mode's uncertainty; ``signoff`` has not
-timed any of these databases yet. Area is standard-cell area without fill.
+timed any of these databases yet. Area is standard-cell area without fill. Overflow and DRC are empty where global or detailed routing was not run.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,18 @@ timed any of these databases yet. Area is standard-cell area without fill.
      - -139.9
      - -9,060
      - -40.9
-     - 0
+     -
      -
      - 5,051 (own cells)
+     - r03_top_first_placement.rst
+   * - R03b
+     - top
+     - 2e13a1f (RTL), flow as in e2a628d
+     - global placement, ideal clocks
+     - -125.7
+     - -15,920
+     - -39.5
+     -
+     -
+     - 5,187 (own cells)
      - r03_top_first_placement.rst

@@ -27,16 +27,19 @@ Closed:
 - The bench passes all 11 runs at both levels through `signoff run --only
   lock,design,bench,mutants`, and the mutant bars are met.
 - All sixteen unit tests pass, and the model's eleven self-checks pass.
-- The tile closes setup after route in the flow's own timer (R02).
+- The tile closes setup after route in the flow's own timer (R02), and the
+  placed tile meets every floorplan and scan target of `make tile-check`.
+- `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
 
 - No full `signoff run` at either level, so timing with extracted parasitics,
   clocks, electrical limits, crossings, equivalence, power, IR drop, DRC and LVS
   are not judged.
-- The top has not been placed again since the solver fix of 2e13a1f, and its
-  clock tree, routing and GDS are not built (R03).
-- The top's own logic is 32,168 cells against the 17,000 planned.
+- The top has not been placed again since the bank select fix of cee866a, and
+  its clock tree, routing and GDS are not built (R03).
+- The top's own logic is 33,387 cells against the 17,000 planned.
+- Open items with their figures are in signoff/pending.
 - Tile hold slack is 3.9 ps, below the 6 ps kept for flat timing (R02).
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
@@ -51,18 +54,18 @@ timer at SS for setup and FF for hold; `signoff` has not timed any layout yet.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +10.4 ps setup, +3.9 ps hold after route | R02 (RTL b336208) |
-| core clock, top | the same | -139.9 ps at placement with ideal clocks; fixed in RTL, not placed again | R03 (RTL 850d7c4), fix 2e13a1f |
+| core clock, top | the same | -125.7 ps at placement with ideal clocks (the first placement gave -139.9 on another path); the limiting path is fixed in RTL, not placed again | R03 (RTL 2e13a1f), fix cee866a |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, 2e13a1f |
 | estimate latency | at most 4,000 cycles | 464 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, 2e13a1f |
 | tile cells | about 25,000 | 24,680 synthesized, 26,703 after route | R01, R02 |
-| top cells | about 17,000 (limit 34,000) | 32,168 placed | R03 |
+| top cells | about 17,000 (limit 34,000) | 33,387 placed | R03 |
 | tile utilization and shape | 58%, 1:2 | 58.3% placed, 61.4% routed; core 53.1 x 106.1 um | R02 |
 | channels | at most 10 um | 5 um | R03 |
-| SLVT share | at most 35% per level | tile 29% placed, top 27.4% placed | R02, R03 |
+| SLVT share | at most 35% per level | tile 29% placed, top 22.4% placed | R02, R03 |
 | static IR drop | 0.75% tile, 2.25% top | not run | |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6 | R02 |
-| slice displacement | at most two rows | slices fixed before placement; measured by `make tile-check` on the placed tile | CI |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile bars met | CI at 2e13a1f |
+| slice displacement | at most two rows | 0 of 1,893 registers off their slice after global placement, where they are fixed; not yet measured after detailed placement | `make tile-check`, e2a628d |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile bars met | `make check` at 85771fb |
 | DRC, LVS, antennas | clean | tile router: 0 violations; decks not run | R02 |
 
 ## Tools and test command
