@@ -85,6 +85,9 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
+At cee866a the whole command took 29 minutes on a clean clone with an empty
+HOME, on 15 cores shared with other runs.
+
 `build/` should be a link to a folder outside the checkout (for example under
 /var/cache), so that a clean checkout starts empty.
 
