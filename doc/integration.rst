@@ -75,7 +75,9 @@ invert its data. The parity of each chain is given with the netlist.
 Hand-off views
 --------------
 
-``make views`` writes GDS, LEF, Liberty for the slow, typical and fast corners,
-the netlist, SPEF and the SDC of each mode for both levels under ``build/``. The
-SRAM timing rests on typical-only views derated by 10%, so figures that depend
-on them are estimates.
+``make tile-views`` writes the tile's LEF and its Liberty for the slow, typical
+and fast corners (one session a corner) and copies its GDS under
+``build/flow_tile/views/``. The top's views, and a target that builds every
+hand-off view of both levels, do not exist yet. The SRAM timing rests on
+typical-only views derated by 10%, so figures that depend on them are
+estimates.
