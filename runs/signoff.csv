@@ -1,5 +1,5 @@
 name,figure,value
-xte_tile,bench_estimate_latency_cycles,464
+xte_tile,bench_estimate_latency_cycles,457
 xte_tile,bench_sample_latency_cycles,11
 xte_tile,cell_area_um2,3464.3
 xte_tile,core_area_um2,5632.53

@@ -249,7 +249,31 @@ lef = "build/flow_tile/views/xte_tile.lef"
 gds = "build/flow_tile/views/xte_tile.gds"
 lib = { slow = "build/flow_tile/views/xte_tile_slow.lib", fast = "build/flow_tile/views/xte_tile_fast.lib", typical = "build/flow_tile/views/xte_tile_typical.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by location after synthesis, at the top as in the tiles"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+# PACKET PORT
+# Synthesis merges the top bit of each binary pointer with the equal Gray bit,
+# so the pointer synchronizers also read the binary register's bit 5.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet.u_in_fifo.write_gray", "u_packet.u_in_fifo.write_binary[5]", "u_packet.u_in_fifo.read_gray", "u_packet.u_in_fifo.read_binary[5]", "u_packet.u_out_fifo.write_gray", "u_packet.u_out_fifo.write_binary[5]", "u_packet.u_out_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet.u_core.close_request", "u_packet.u_core.parked", "u_packet.u_fabric.closed_flag"]
+reason = "levels of the close handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet.u_in_fifo.word[*].data", "u_packet.u_out_fifo.word[*].data"]
+reason = "FIFO storage, read only below the synchronized write pointer and rewritten only above the synchronized read pointer"

@@ -19,12 +19,18 @@ The run records are in [runs/](runs/).
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile built with the flow of 9c29f5e (run R04, repeated from an empty
-build at 091de09 with the same figures). The top is routed with its GDS (run
+build at 091de09 with the same figures, and again on the same build with the
+frozen RTL in the checkout, after the top's configuration gained its crossing
+and scan entries). The top is routed with its GDS (run
 R05, RTL d9a8a68, flow c40a3ee with the final-stage net renaming of 4315b3e),
 and its first full sign-off run gave `SIGNOFF FAIL` on slack, electrical,
-clocks, crossings, equiv, rtl and levels (signoff/pending), with 22 checks
-passed, DRC among them, so the design as a whole is **not signed
-off**. Only a `SIGNOFF PASS` from `signoff run` on both levels signs it off.
+clocks, crossings, equiv, rtl and levels, with 22 checks passed, DRC among
+them. With the packet port's synchronizers and FIFOs listed as crossings,
+the inserted scan declared, and the tile's sign-off run again, crossings,
+equiv, rtl and levels pass on the same layout (`signoff run --only
+crossings,equiv,rtl,levels`). Slack, electrical and clocks stay open
+(signoff/pending), so the design as a whole is **not signed off**. Only a
+`SIGNOFF PASS` from `signoff run` on both levels signs it off.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -46,7 +52,12 @@ Closed:
 - The placed tile meets every floorplan and scan target of `make tile-check`,
   and the top every target of `make top-check` at placement and routed (R05).
 - Top: GDS with no router DRC violation, IR drop, power, LVS by connectivity,
-  bench and gate-level simulation pass in sign-off (R05).
+  bench and gate-level simulation pass in sign-off (R05), and so do
+  crossings, equivalence with the synthesized netlist and with the RTL, and
+  the levels check, on the same layout.
+- Top hand-off views from the routed R05 database (`make top-views`): LEF,
+  Liberty at SS, TT and FF, each written in a session of its own, netlist,
+  SPEF, GDS and one resolved SDC per mode.
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (10),
   scan shift (12) and four-state (3).
@@ -55,20 +66,14 @@ Closed:
 Open:
 
 - The top's sign-off misses (R05): setup -27.5 ps at SS on 31 endpoints, hold
-  -4.2 ps at FF, 240 slew violations, 19 clock pins over the clock slew limit,
-  4,059 crossings not yet listed in the configuration, and equivalence, which
-  compares the layout's scan chains because the top's configuration lacks the
-  `[[inserted]]` entry that the tile's has. The levels check fails because the
-  tile's sign-off report predates the frozen top RTL, which the tile's bench
-  also reads, so the tile's sign-off must be run again.
+  -4.2 ps at FF, 240 slew violations and 19 clock pins over the clock slew
+  limit.
 - The top's own cells: 44,416 routed (7,556 of them hold buffers) against the
   34,000 of the limit and the 17,000 planned.
 - Flat timing of the routed top (development run on the flow's SPEF) finds
   the top's registers 42.5 ps later than the tiles' flops at SS against a
   limit of 22.2 ps, and -4.2 ps of hold at FF. The scan shift and four-state
   simulations pass on the routed top.
-- The top's hand-off views (`make top-views`) have not been written from the
-  routed database yet.
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
