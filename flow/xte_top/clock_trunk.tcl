@@ -61,6 +61,80 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# LONG LEAF NETS
+# The tree builder can put sinks far apart on one leaf of a gated branch: in
+# R05 one BUFx12 leaf drove registers 58 um apart on M2 and M3, and 19 clock
+# pins read up to 88 ps of slew against 60. A leaf whose sinks span more
+# than 40 um is cut at the widest gap along its longer side, and the far part
+# gets a BUFx12 of its own at its center, fed from the same net. The tree
+# builder's dummy loads stay where they are, since a buffer that drives no
+# register would get no arrival to balance.
+set leaf_span [ord::microns_to_dbu 40.0]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $iterm {*}[iterm_center $iterm]]
+    }
+  }
+  if {!$leaf || $driver eq "" || [llength $sinks] < 2
+      || ![string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  lassign [iterm_center $driver] driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  set input_net [[[$driver getInst] findITerm A] getNet]
+  set buffer [clock_buffer [[$driver getInst] getMaster] "[$net getName]_split" \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  set output [odb::dbNet_create $block "[$net getName]_split_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $output
+  }
+  incr split_count
+}
+utl::info FLW 989 "Split $split_count clock leaf nets whose sinks spanned more than 40 um."
+
 # REGISTER TREE PADDING
 # The tree builder leaves the registers' arrivals spread over about 100 ps,
 # mostly because it balances the gated branches coarsely against the free

@@ -61,11 +61,19 @@ export POST_CTS_TCL = $(XTE_TOP_DIR)/cts_repair.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 25
-# Mean arrival at the tile's own flops behind its clock pin at the slow
-# corner, from the routed tile. The top's registers are balanced to it.
-export XTE_TILE_CLOCK_INSERTION = 242
+# The top's registers are balanced to the tile pins' arrival plus this
+# figure at the slow corner. Flat timing of R05 put the tiles' flops 202 ps
+# after their pins at SS and 129 ps at FF, when a trunk buffer drives the
+# pin (the tile's own sign-off, with its port driver, reads 242 ps). Since
+# the register tree slows less than the tiles from FF to SS, 192 ps leaves
+# the registers about 8 ps early at SS and 7 ps late at FF.
+export XTE_TILE_CLOCK_INSERTION = 192
 export XTE_SETUP_PASSES = 500
 export HOLD_SLACK_MARGIN = 10
+# Repair sees wire loads estimated from placement and global routes. After
+# routing, data nets that repair at global route had passed read up to
+# 0.48 ns of slew against 0.32 (R05), so repair aims 20% below the limit.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -12,15 +12,19 @@ set_propagated_clock [all_clocks]
 
 # The enable reaches every tile's own enable tree, whose setup in the tile
 # views (867 ps at SS) alone exceeds the flow's 600 ps bound, so repair
-# stalled on the tile pins at -540 ps. From here on scan_en is held at 0, as in functional mode.
-# The shift paths into SI keep their checks and get hold repair. The enable
-# tree keeps the sizing that repair_design gave it at placement.
-set_case_analysis 0 [get_ports scan_en]
+# stalled on the tile pins at -540 ps. From here on the flow takes no path
+# from scan_en. A case value would have hidden the enable tree's slews from
+# repair as well, and left 240 pins over the slew limit after routing (R05).
+# The shift paths into SI keep their checks and get hold repair.
+set_false_path -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Slew and capacitance on the tree's loads and on the enable tree.
+repair_design_helper
 
 # Setup repair stops after a bounded number of passes, because paths that the
 # logic itself leaves short would otherwise keep it going without gain.

@@ -1,9 +1,10 @@
 # SCAN CHAINS
 # Core chains 0 to 3 run through the eight tiles in the RTL and go on from
 # tile 7 through a quarter of the top's core flops each. The fabric chain takes
-# every fabric flop. The flops of a chain are taken in columns, up one column
-# and down the next. SDFH has only QN, so every flop inverts the shifted data.
-global block column_width
+# every fabric flop. Within a chain the flops behind one clock gate stay
+# together, and each group is taken in columns, up one column and down the
+# next. SDFH has only QN, so every flop inverts the shifted data.
+global block column_width gate_of
 set block [ord::get_db_block]
 set column_width [ord::microns_to_dbu 20.0]
 
@@ -57,15 +58,45 @@ proc chain_order {flops descending} {
   return $order
 }
 
+# Flops in chain order, one clock gate's group after another. A shift from
+# one gated branch into another needed hold buffers on four links in five
+# (5,751 buffers in R05), because the tree builder balances gated branches
+# only coarsely. Within a group it needed them on one link in thirteen.
+# Groups follow each other by their mean x, in the chain's direction.
+proc grouped_order {flops descending} {
+  global gate_of
+  set groups {}
+  foreach entry $flops {
+    dict lappend groups [dict get $gate_of [lindex $entry 2]] $entry
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $gate]
+  }
+  set keyed [lsort -integer -index 0 [expr {$descending ? "-decreasing" : "-increasing"}] $keyed]
+  set order {}
+  foreach entry $keyed {
+    lappend order {*}[chain_order [dict get $groups [lindex $entry 1]] $descending]
+  }
+  return $order
+}
+
 # CLOCK DOMAINS
-# Each flop's clock is traced back through clock gates and buffers to its port.
+# Each flop's clock is traced back through clock gates and buffers to its
+# port. The first clock gate on the way names the flop's group.
 set domain {core_clk {} fab_clk {}}
+set gate_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
   set port ""
+  set gate ""
   while {$port eq "" && $net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       set port [[lindex [$net getBTerms] 0] getName]
@@ -81,12 +112,16 @@ foreach inst [$block getInsts] {
       break
     }
     set source [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$source getMaster] getName]]} {
+      set gate [$source getName]
+    }
     set clock_pin [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]
     set net [[$source findITerm $clock_pin] getNet]
   }
   if {![dict exists $domain $port]} {
     utl::error FLW 940 "Flop [$inst getName] is clocked from '$port', not from core_clk or fab_clk."
   }
+  dict set gate_of $inst [expr {$gate eq "" ? "ungated" : $gate}]
   set box [$inst getBBox]
   dict lappend domain $port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
@@ -99,12 +134,12 @@ set chains {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / 4}]
   set last [expr {($chain + 1) * [llength $core_flops] / 4 - 1}]
-  lappend chains $chain [chain_order [lrange $core_flops $first $last] 1]
+  lappend chains $chain [grouped_order [lrange $core_flops $first $last] 1]
 }
-lappend chains 4 [chain_order [dict get $domain fab_clk] 0]
+lappend chains 4 [grouped_order [dict get $domain fab_clk] 0]
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report [format "%-6s %-9s %10s" chain clock top_flops]
+puts $report [format "%-6s %-9s %10s %7s" chain clock top_flops gates]
 set tile_7 [$block findInst u_tile_7]
 
 foreach {chain order} $chains {
@@ -162,7 +197,8 @@ foreach {chain order} $chains {
   }
   add_port_buffer "scan_out_${chain}_buffer" $previous $port_net $scan_out
 
-  puts $report [format "%-6d %-9s %10d" $chain [expr {$chain < 4 ? "core_clk" : "fab_clk"}] [llength $order]]
+  set gates [llength [lsort -unique [lmap flop $order {dict get $gate_of $flop}]]]
+  puts $report [format "%-6d %-9s %10d %7d" $chain [expr {$chain < 4 ? "core_clk" : "fab_clk"}] [llength $order] $gates]
   utl::info FLW 942 "Scan chain $chain: [llength $order] top flops."
 }
 close $report

@@ -17,7 +17,7 @@ TOP_MAKE = cd $(XTE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-direc
 TILE_VIEWS = $(XTE_ROOT)/build/flow_tile/views
 TILE_VIEW_FILES = $(TILE_VIEWS)/xte_tile.lef $(addprefix $(TILE_VIEWS)/xte_tile_,slow.lib fast.lib typical.lib)
 
-.PHONY: tile-abstract top-synth top-place top-cts top-route top-final top-views
+.PHONY: tile-abstract top-synth top-place top-cts top-route top-final top-views top-eco
 
 tile-abstract:
 	@for view in $(TILE_VIEW_FILES); do test -f $$view || { echo "missing tile view $$view: run make tile-views"; exit 1; }; done
@@ -81,7 +81,10 @@ top-final: top-route
 # Written from the final database, one session a corner and one a mode.
 TOP_VIEWS = $(TOP_WORK)/views
 
+# The flow's run target pipes the tool through tee, which hides its exit
+# status, so the views are cleared first and each is looked for at the end.
 top-views: top-final
+	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
@@ -91,3 +94,22 @@ top-views: top-final
 			XTE_VIEW_CORNER=slow XTE_VIEW_MODE=$$mode XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/xte_top.gds
+	for view in xte_top.lef xte_top.v xte_top_func.sdc xte_top_shift.sdc \
+		$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_$(corner).spef); do \
+		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
+
+# ECO ON THE ROUTED TOP
+# Repair on the routed database with its own extracted parasitics, as a flow
+# variant of its own. The flow's final report and GDS merge then run on it.
+TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
+
+top-eco: top-final
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -f $(TOP_ECO)/6_final.gds
