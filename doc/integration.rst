@@ -70,7 +70,9 @@ Five chains: four on ``core_clk`` (``scan_in[3:0]`` to ``scan_out[3:0]``), each
 through tiles 0 to 7 in order and then the top's core registers, and one on
 ``fab_clk`` (``scan_in[4]`` to ``scan_out[4]``). ``scan_en`` is 1 in shift and 0 in
 functional mode. The ASAP7 scan flop has an inverting output, so a chain may
-invert its data. The parity of each chain is given with the netlist.
+invert its data. The parity of each chain is given with the netlist. Within
+the top, each chain takes the registers behind one clock gate together, so
+that few shift paths cross from one gated branch of the tree to another.
 
 Hand-off views
 --------------
@@ -87,5 +89,5 @@ of extraction rules, so the SPEF of every corner is the same extraction. The
 SRAM timing rests on typical-only views derated by 10%, so figures that depend
 on them are estimates.
 
-The tile's views exist from the signed-off tile (run R04). The top's views
-need its routed database, which run R05 has not reached.
+The tile's views come from the signed-off tile (run R04). The top's views
+were first written from the routed database of run R05 (``make top-views``).

@@ -107,3 +107,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0
      - 44,416 own cells
      - r05_top_first_route.rst
+   * - R06
+     - top
+     - d9a8a68 (RTL), flow 0a2ff14
+     - GDS, sign-off (detailed route at 12 threads)
+     - -27.6 (sign-off)
+     - -330 (sign-off)
+     - -7.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 39,323 own cells, 5,938 um2
+     - r06_top_second_route.rst

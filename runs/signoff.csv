@@ -15,16 +15,16 @@ xte_tile,timed_endpoints,7986
 xte_tile,wire_length_um,133584
 xte_top,bench_estimate_latency_cycles,457
 xte_top,bench_sample_latency_cycles,11
-xte_top,cell_area_um2,6274.4
+xte_top,cell_area_um2,5937.59
 xte_top,core_area_um2,100725
 xte_top,die_area_um2,101478
 xte_top,excepted_endpoints,492
 xte_top,exceptions,14
-xte_top,hold_slack_ns,-0.004192
+xte_top,hold_slack_ns,-0.007088
 xte_top,max_delays_ns,17.5832
 xte_top,period_ns,0.8888
-xte_top,power_mw,173.08
-xte_top,setup_slack_ns,-0.027532
+xte_top,power_mw,173.246
+xte_top,setup_slack_ns,-0.027579
 xte_top,synth_cells,31341
 xte_top,timed_endpoints,32900
-xte_top,wire_length_um,460850
+xte_top,wire_length_um,467995

@@ -42,6 +42,54 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK LEAF BUFFERS
+# Legalization after the tree can leave a leaf buffer far from its
+# registers: in R06 one BUFx12 of a gated solver branch stood 30 um east of
+# the seven registers that it drives, which saw 98 ps of clock slew at TT. A
+# leaf buffer more than 10 um from the center of its registers moves to that
+# center, and the longer wire goes ahead of it.
+set leaf_reach [ord::microns_to_dbu 10.0]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {!$leaf || $driver eq "" || ![llength $sinks]
+      || ![string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $sinks {
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  set buffer [$driver getInst]
+  set box [$buffer getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2 - $center_y)}]
+  if {$distance > $leaf_reach} {
+    $buffer setLocation [expr {$center_x - [$box getDX] / 2}] [expr {$center_y - [$box getDY] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+utl::info FLW 979 "Moved $moved_leaves clock leaf buffers to their registers."
+
 # REPAIR
 # The global router takes the flow's layer settings again before it starts.
 source $::env(FASTROUTE_TCL)

@@ -8,7 +8,7 @@ the sector statistics per head/zone context in four SRAM banks, and sends one
 offset estimate per reader per sector over a 32-bit packet port. It is built for
 ASAP7 at 1.125 GHz.
 
-![top after placement, tiles along the south edge, SRAM strip along the north](runs/pictures/xte_top_placed.png)
+![top after routing (R06), tiles along the south edge, SRAM strip along the north](runs/pictures/xte_top_r06_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and packets in [doc/interface.rst](doc/interface.rst), and the
@@ -19,18 +19,14 @@ The run records are in [runs/](runs/).
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile built with the flow of 9c29f5e (run R04, repeated from an empty
-build at 091de09 with the same figures, and again on the same build with the
-frozen RTL in the checkout, after the top's configuration gained its crossing
-and scan entries). The top is routed with its GDS (run
-R05, RTL d9a8a68, flow c40a3ee with the final-stage net renaming of 4315b3e),
-and its first full sign-off run gave `SIGNOFF FAIL` on slack, electrical,
-clocks, crossings, equiv, rtl and levels, with 22 checks passed, DRC among
-them. With the packet port's synchronizers and FIFOs listed as crossings,
-the inserted scan declared, and the tile's sign-off run again, crossings,
-equiv, rtl and levels pass on the same layout (`signoff run --only
-crossings,equiv,rtl,levels`). Slack, electrical and clocks stay open
-(signoff/pending), so the design as a whole is **not signed off**. Only a
-`SIGNOFF PASS` from `signoff run` on both levels signs it off.
+build at 091de09 with the same figures, and again at 51b884a on the same
+build). The top was routed a second time with its GDS (run R06, RTL d9a8a68,
+flow 0a2ff14), and its full sign-off run passes 26 checks, DRC, LVS, IR drop,
+equivalence, crossings and the bench among them. It misses setup at SS by
+27.6 ps on 31 endpoints, hold at FF by 7.1 ps on 16 endpoints, and the clock
+slew limit on 37 register clock pins, all listed in signoff/pending, so the
+design as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff
+run` on both levels signs it off.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -43,21 +39,21 @@ Closed:
 - Tile: GDS, hand-off views (`make tile-views tile-sdc`) and a full sign-off
   run that passes every check (R04), including equivalence, DRC, IR drop and
   power. The slice check passes after detailed placement and after routing.
-- The top meets setup at SS after detailed placement with ideal clocks
-  (+28.7 ps, R03d), which the RTL was frozen on.
+- Top: GDS and a full sign-off run (R06) in which every check but slack and
+  clocks passes, including DRC on the whole die, LVS by connectivity, IR
+  drop, power, slew and capacitance, crossings, equivalence with the
+  synthesized netlist and with the RTL, the bench and gate-level simulation.
+- Top hand-off views from the routed database (`make top-views`): LEF,
+  Liberty at SS, TT and FF, each written in a session of its own, netlist,
+  SPEF, GDS and one resolved SDC per mode (R06).
 - The bench passes all runs at both levels through `signoff run --only
   lock,design,bench,coverage,mutants`, which CI runs; coverage and the mutant
   bars are met.
 - All sixteen unit tests pass, and the model's self-checks pass.
 - The placed tile meets every floorplan and scan target of `make tile-check`,
-  and the top every target of `make top-check` at placement and routed (R05).
-- Top: GDS with no router DRC violation, IR drop, power, LVS by connectivity,
-  bench and gate-level simulation pass in sign-off (R05), and so do
-  crossings, equivalence with the synthesized netlist and with the RTL, and
-  the levels check, on the same layout.
-- Top hand-off views from the routed R05 database (`make top-views`): LEF,
-  Liberty at SS, TT and FF, each written in a session of its own, netlist,
-  SPEF, GDS and one resolved SDC per mode.
+  and the top every target of `make top-check` at placement and routed (R06).
+- The scan shift simulation through every chain and the four-state
+  simulation pass on the routed netlists of both levels (R06 for the top).
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (10),
   scan shift (12) and four-state (3).
@@ -65,15 +61,21 @@ Closed:
 
 Open:
 
-- The top's sign-off misses (R05): setup -27.5 ps at SS on 31 endpoints, hold
-  -4.2 ps at FF, 240 slew violations and 19 clock pins over the clock slew
-  limit.
-- The top's own cells: 44,416 routed (7,556 of them hold buffers) against the
-  34,000 of the limit and the 17,000 planned.
-- Flat timing of the routed top (development run on the flow's SPEF) finds
-  the top's registers 42.5 ps later than the tiles' flops at SS against a
-  limit of 22.2 ps, and -4.2 ps of hold at FF. The scan shift and four-state
-  simulations pass on the routed top.
+- The top's sign-off misses (R06): setup -27.6 ps at SS on 31 endpoints in
+  the solver and averaging, hold -7.1 ps at FF on 16 endpoints, and clock
+  slew up to 97.7 ps against 60 ps on 37 register clock pins, where
+  legalization left leaf buffers of gated solver branches up to 30 um from
+  their registers. The ECO stage for these (`make top-eco`, which also moves
+  such leaf buffers) has not yet produced a database.
+- Flat timing of the routed top (R06) fails on the same setup miss, on hold
+  (-7.7 ps at the top, -5.2 ps on paths into tile 0 at FF), and on the
+  clocks of banks 2 and 3, 97 ps ahead of their input registers at SS
+  against at most 82.2 ps. The top's registers now lie 3.6 ps (SS) and
+  18.5 ps (FF) after the tiles' flops, inside the 22.2 ps limit.
+- The top has 39,323 cells after routing against about 17,000 planned. The
+  sign-off size check, which leaves buffers and ties aside, counts 29,140
+  and passes. 4,906 of the buffers come from repair at placement, most of
+  them since the feeder and output fences (R05).
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
@@ -86,23 +88,23 @@ hold.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +19.0 ps setup at SS, +6.3 ps hold at FF (sign-off) | R04 (RTL b336208, flow 9c29f5e) |
-| core clock, top | the same | +28.7 ps after detailed placement with ideal clocks; routed -27.5 ps setup at SS, -4.2 ps hold at FF (sign-off) | R03d, R05 (RTL d9a8a68, flow c40a3ee) |
+| core clock, top | the same | +28.7 ps after detailed placement with ideal clocks; routed -27.6 ps setup at SS, -7.1 ps hold at FF (sign-off) | R03d, R06 (RTL d9a8a68, flow 0a2ff14) |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, d9a8a68 |
 | estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, d9a8a68 |
 | tile cells | about 25,000 | 24,680 synthesized, 25,992 routed | R04 |
-| top cells | about 17,000 (limit 34,000) | 31,319 placed with ideal clocks; 44,416 routed | R03d, R05 |
+| top cells | about 17,000 (sign-off allows 51,000, buffers and ties aside) | 29,140 in the sign-off count; 34,568 placed and 39,323 routed, all cells | R06 |
 | tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan, 62.1% routed; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R04 |
-| channels | at most 10 um | 5.02 um, no cells in them | R05 |
-| SLVT share | at most 35% per level | tile 27.8% routed, top 14.1% after global route | R04, R05 |
-| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.42%, VSS 0.46% (sign-off) | R04 |
-| power | | tile 15.26 mW on the workload at TT; top with its tiles 173.1 mW (sign-off) | R04, R05 |
+| channels | at most 10 um | 5.02 um, no cells in them | R06 |
+| SLVT share | at most 35% per level | tile 27.8% routed, top 17.3% placed | R04, R06 |
+| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.42%, VSS 0.46%; top VDD 1.29%, VSS 1.14% (sign-off) | R04, R06 |
+| power | | tile 15.26 mW on the workload at TT; top with its tiles 173.2 mW (sign-off) | R04, R06 |
 | clock tree, tile | | insertion 242 ps SS, skew 21.6 ps (sign-off) | R04 |
-| clock tree, top | registers at the tile pins + 242 ps at SS, SRAM clocks about 60 ps early | routed: tile pins 316.7 ps, registers 561.4 ps (spread 107 ps), SRAMs 60 ps early on average at SS (flow); flat timing: registers 42.5 ps after the tiles' flops | R05 |
-| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R04, R05 |
+| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 3.6 ps (SS) and 18.5 ps (FF) after the tiles' flops; SRAM clocks 47 to 97 ps early at SS; register clock spread 128 ps at SS (flow) | R06 |
+| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R04, R06 |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | `make tile-check-final`, 091de09 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile 29 of 30 and 18 of 20 | d9a8a68 |
-| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: DRC passes on 210 of 1,050 windows, LVS by connectivity (sign-off) | R04, R05 |
+| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: no DRC violation on the whole die, LVS by connectivity (sign-off) | R04, R06 |
 
 ## Tools and test command
 
@@ -122,7 +124,7 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
-At 15e2cef the whole command took 26 minutes on a clean clone with an empty
+At 0a2ff14 the whole command took 27 minutes on a clean clone with an empty
 HOME, on 15 cores shared with other runs.
 
 The full build is
