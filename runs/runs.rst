@@ -118,3 +118,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (sign-off)
      - 39,323 own cells, 5,938 um2
      - r06_top_second_route.rst
+   * - R07
+     - top
+     - d9a8a68 (RTL), flow 07bb53f, ECO on R06
+     - ECO, GDS (detailed route at 8 threads)
+     - -277.7
+     - -9,750
+     - 36 endpoints miss (WNS not read)
+     - not read
+     - 0 (router)
+     - not read
+     - r07_top_eco.rst

@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 
+# The flow's stages bar the platform's weak cells themselves, and so must
+# this one: without it, repair used HB1xp67 and HB4xp67 cells (R07).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # PARASITICS
 # The routed database's own extraction serves both corners, since ASAP7 has
 # one set of extraction rules.

@@ -65,8 +65,10 @@ Open:
   the solver and averaging, hold -7.1 ps at FF on 16 endpoints, and clock
   slew up to 97.7 ps against 60 ps on 37 register clock pins, where
   legalization left leaf buffers of gated solver branches up to 30 um from
-  their registers. The ECO stage for these (`make top-eco`, which also moves
-  such leaf buffers) has not yet produced a database.
+  their registers. The first run of the ECO stage for these (`make top-eco`,
+  which also moves such leaf buffers) made the top far worse (-277.7 ps),
+  because the stage did not bar the platform's weak cells, which it now does
+  (R07). It has not been run again, so R06 is the best routed top.
 - Flat timing of the routed top (R06) fails on the same setup miss, on hold
   (-7.7 ps at the top, -5.2 ps on paths into tile 0 at FF), and on the
   clocks of banks 2 and 3, 97 ps ahead of their input registers at SS
