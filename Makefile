@@ -40,26 +40,46 @@ floorplan-check: tile-place
 # FLOORPLAN TARGETS AFTER PLACEMENT AND ROUTING
 top-check:
 	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_RESULTS)/3_place.odb
-	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_RESULTS)/6_final.odb
+	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_ECO)/6_final.odb
 
 # HAND-OFF VIEWS
 # Each level is built in its own make, so that the views are written from the
-# routed database that the build before them left.
+# routed database that the build before them left. A level's hand-off folder
+# is emptied first, and each of its files is looked for once copied.
 VIEWS = build/views
+VIEW_SUFFIXES = .gds .lef .v _lvs.v _func.sdc _shift.sdc $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
+TILE_DELIVERABLES = flow/xte_tile/slices.tcl scripts/check_floorplan.sh scripts/check_floorplan.tcl
+
+.PHONY: views-tile views-top
 
 views:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-sdc
+	$(MAKE) views-tile
 	$(MAKE) top-views
-	mkdir -p $(VIEWS)/xte_tile $(VIEWS)/xte_top
-	cp $(TILE_VIEWS)/xte_tile.gds $(TILE_VIEWS)/xte_tile.lef $(TILE_VIEWS)/xte_tile.v $(TILE_VIEWS)/xte_tile_*.lib \
-		$(TILE_VIEWS)/xte_tile_*.sdc $(VIEWS)/xte_tile/
-	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/xte_tile/xte_tile.spef
-	cp $(TOP_VIEWS)/* $(VIEWS)/xte_top/
+	$(MAKE) views-top
+
+views-tile:
+	rm -rf $(VIEWS)/xte_tile
+	mkdir -p $(VIEWS)/xte_tile
+	cp $(addprefix $(TILE_VIEWS)/xte_tile,$(VIEW_SUFFIXES)) $(TILE_DELIVERABLES) $(VIEWS)/xte_tile/
+	cd $(VIEWS)/xte_tile && for file in $(addprefix xte_tile,$(VIEW_SUFFIXES)) $(notdir $(TILE_DELIVERABLES)); do \
+		test -s $$file || { echo "empty hand-off file $$file"; exit 1; }; done
+
+views-top:
+	rm -rf $(VIEWS)/xte_top
+	mkdir -p $(VIEWS)/xte_top
+	cp $(addprefix $(TOP_VIEWS)/xte_top,$(VIEW_SUFFIXES)) $(VIEWS)/xte_top/
+	cd $(VIEWS)/xte_top && for file in $(addprefix xte_top,$(VIEW_SUFFIXES)); do \
+		test -s $$file || { echo "empty hand-off file $$file"; exit 1; }; done
 
 # FULL SIGNOFF
 # Every check runs even after one has failed, and the target fails at the end.
-signoff: views
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views tile-sdc
+	$(MAKE) top-eco
+	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) run signoff/xte_tile.toml --out build/signoff/xte_tile --record || status=1; \
 	$(MAKE) tile-check-final || status=1; \
@@ -78,6 +98,7 @@ own-checks:
 	status=0; \
 	sh scripts/flat_timing.sh --tile || status=1; \
 	sh scripts/flat_timing.sh || status=1; \
+	sh scripts/views_agreement.sh || status=1; \
 	$(PYTHON) scripts/scan_shift.py tile || status=1; \
 	$(PYTHON) scripts/scan_shift.py top || status=1; \
 	$(PYTHON) scripts/four_state.py tile || status=1; \
@@ -94,6 +115,8 @@ check-cases:
 	for case in tests/cases/checks/flat_timing/*.env; do \
 		if sh scripts/flat_timing.sh --case $$case; then echo "NOT FAILED: $$case"; status=1; fi; \
 	done; \
+	sh tests/cases/checks/views/swapped_corners.sh; \
+	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/swapped_corners.sh"; status=1; fi; \
 	bash tests/cases/checks/scan/run_cases.sh tile $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/scan/run_cases.sh top $(TOP_NETLIST) $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/four_state/run_cases.sh tile || status=1; \

@@ -77,17 +77,152 @@ that few shift paths cross from one gated branch of the tree to another.
 Hand-off views
 --------------
 
-``make views`` builds both levels to GDS and collects their hand-off views in
-``build/views/xte_tile/`` and ``build/views/xte_top/``: GDS, abstract LEF,
-Liberty for the slow, typical and fast corners, the routed netlist, SPEF and
-one SDC per mode. Each Liberty file is written in a session that loads only
-its own corner, from constraints without a driving cell on the clock port, so
-that the fast view carries fast clock-to-output delays. The SDCs are written
-from the routed database after the mode constraints are read, so their port
-delays are plain numbers against a register of the block. ASAP7 has one set
-of extraction rules, so the SPEF of every corner is the same extraction. The
-SRAM timing rests on typical-only views derated by 10%, so figures that depend
-on them are estimates.
+``make views`` builds both levels to GDS and writes each level's views from
+the database that sign-off reads: the routed tile, and the routed top after
+its ECO stage (the route's own database where no ECO has run). The views are
+not kept in the repository. They are collected in ``build/views/xte_tile/``
+and ``build/views/xte_top/``, and every file below is looked for once copied.
+The tile's views come from run R08 and the top's from run R09, whose
+views are written once its ECO stage has finished.
 
-The tile's views come from the signed-off tile (run R04). The top's views
-were first written from the routed database of run R05 (``make top-views``).
+.. list-table::
+   :header-rows: 1
+
+   * - file (``xte_tile`` or ``xte_top``)
+     - contents
+     - corner or mode
+   * - ``NAME.gds``
+     - layout, with the tiles merged into the top's
+     -
+   * - ``NAME.lef``
+     - abstract with signal pins, obstructions, and the supply pins on their
+       own layers (tile: VDD and VSS on M6; top: on M8 and M9)
+     -
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model
+     - SS, TT, FF
+   * - ``NAME.v``
+     - routed netlist, without taps, fillers and decaps
+     -
+   * - ``NAME_lvs.v``
+     - netlist for LVS, with every cell and supply pin
+     -
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - parasitics of the final extraction
+     - slow (max RC), typical, fast (min RC)
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints with the port budgets resolved
+     - func, shift
+   * - ``slices.tcl``, ``check_floorplan.sh``, ``check_floorplan.tcl`` (tile only)
+     - slice placement script and its check
+     -
+
+Each Liberty file is written in a session that loads only its own corner,
+from constraints that hold the clocks alone, with no driving cell, derate or
+uncertainty. The model carries the level's clock insertion in its arcs and
+has no source latency. The tile's model covers both modes. The top's model
+holds ``scan_en`` at 0, so it describes functional mode only. The SRAM timing
+in the top's model rests on the kit's typical-only views derated by 10%, so
+the arcs through the SRAMs are estimates.
+
+Sign-off extracts each layout for three corners, slow with max RC, fast with
+min RC and typical. ASAP7 has one set of extraction rules, so the three are
+the same extraction, and the three SPEF files are copies of the flow's final
+extraction under each corner's name. For R08 tile, sign-off's three files
+were identical, and equal to the flow's except for the date line.
+
+The SDCs are written from the routed database after the mode's constraints
+are read, so their port delays are plain numbers against the register
+nearest the mean clock arrival (``-reference_pin``). They no longer need the
+sign-off helper that the source constraints call. The abstract is kept only
+if every supply pin of the database is in it, with its use and the same
+shapes on the same layers, and ``make views`` fails otherwise.
+
+The slice placement script runs inside the tile's flow before global
+placement. Its check reads the flow's configuration and the tile's
+sign-off limits, so it runs from the repository
+(``sh scripts/check_floorplan.sh DATABASE``).
+
+How the top uses the tile's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow and sign-off read the tile's views in
+``build/flow_tile/views/``, the same files that are handed off.
+
+* The abstract places and routes the tiles, and sign-off compares it with the
+  tile's layout.
+* The slow and fast models time the top's two flow corners and sign-off's SS
+  and FF. The typical model serves the typical corner and the power figure.
+* The GDS is merged into the top's GDS at the end of the flow, where DRC and
+  LVS read it.
+* The tile's netlist and SPEF are not read by the top. Flat timing reads
+  sign-off's own netlist and extraction of the tile instead.
+
+The top's flow synthesizes again whenever the tile's abstract or a tile model
+is newer than the top's synthesized database, so ``make tile-views`` replaces
+a view only when its contents have changed.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/views_agreement.sh`` times the routed top in each mode at SS and
+FF twice, once flat and once with the tile as its Liberty view, on the
+netlists and parasitics of the flat timing run (``scripts/flat_timing.sh``),
+which must come first. For every signal pin of every tile it compares the
+worst slack of the register-to-register paths across that pin. Paths from
+and to the top's ports are left out, because their budgets count from a mean
+clock arrival that takes in the tiles' flops only when the design is flat.
+Setup is judged at SS and hold at SS and FF.
+
+The views must read each pin's slack within 15 ps of flat timing for hold and
+22.2 ps for setup. The hold margin is the gap that the tile's port budgets
+keep for what its views do not show, between the earliest output change
+(40 ps) and the input hold budget (25 ps). The setup margin is the quarter of
+the 89 ps crossing gap that is left for wire and derates.
+
+The agreement has not yet been shown on a top, and it is open for R09. On a
+test chain of eight R08 tiles with registers at both ends, no wire between
+them and an ideal clock, ``scripts/views_agreement.sh`` failed, because the
+views read hold up to 69 ps better than flat timing did (func mode, shift
+alike; 1,272 input and 413 output pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - views minus flat (ps)
+     - SS mean
+     - SS worst
+     - FF mean
+     - FF worst
+   * - hold, tile inputs
+     - +22.4
+     - +37.2
+     - +13.7
+     - +23.2
+   * - hold, tile outputs
+     - +30.0
+     - +69.3
+     - +21.3
+     - +53.8
+   * - setup, tile inputs
+     - +16.8
+     - +27.8
+     - +9.2
+     - +16.1
+   * - setup, tile outputs
+     - -16.5
+     - -68.7
+     - -13.7
+     - -41.4
+
+The worst pins on the outputs are the drain port's. A model has one table an
+arc, taken from the late analysis, and the top reads it for early paths too.
+For ``thru_out_a[0]`` of the R08 tile alone at SS without derates, the early
+analysis reaches the pin 14 ps before the late one (341.5 against 355.5 ps,
+9 ps of it in the clock tree), and the model holds 355.2 ps. At the top the
+5% derates then apply to the model's arc as a whole, not to the tile's tree.
+
+Until the views agree, hold across a tile's edge is signed off by flat timing
+alone. The top's model is written the same way, so hold at the block's own
+ports will read better on it than inside the block. By how much has not been
+measured.

@@ -62,6 +62,74 @@ banks. A sector on such a context is measured and drained, its slot is released
 without a bank write, no estimate record is sent, and the status counter
 ``unsupported`` counts it. At 3 and 4 every context is supported.
 
+Top logic by unit
+~~~~~~~~~~~~~~~~~
+
+The top's own logic was planned at about 17,000 cells. The flow's synthesis of
+the frozen RTL gives 31,341 cells without the macros (the synthesized netlist
+as sign-off recorded it in R06), for the same function, and that count
+replaces the plan's. Sign-off's size check, which leaves buffers and ties
+aside, counts 29,140 on the routed top (R06).
+
+Synthesis of the top is flat, so its netlist cannot be split by unit. We
+measured each unit by synthesizing its module alone with the top's flow
+settings: the same ORFS synthesis script and configuration, the SS Liberty of
+the LVT, RVT and SLVT cells, the flow's dont-use list, ABC at 888.8 ps and
+TILE_LAGS 5 (``sh scripts/unit_cells.sh``, 3 minutes on one thread, the same
+figures from an empty build folder). A module that has a row of its own is a
+black box in the unit that holds it, and the top's own logic is the top with
+every unit a black box. Macros are not counted, as in the flat count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - cells
+     - registers
+   * - feeder
+     - ``xte_feeder``
+     - 2,930
+     - 615
+   * - drain
+     - ``xte_drain``, without the snapshot's wrapper
+     - 1,971
+     - 658
+   * - averaging with banks
+     - ``xte_average`` (3,524) and ``xte_banks`` (1,125), without the SRAM wrappers
+     - 4,649
+     - 796
+   * - solver
+     - ``xte_solver`` with both multiply-accumulate units and the divider
+     - 11,544
+     - 1,385
+   * - packet port with FIFOs
+     - ``xte_packet`` with both 32-word FIFOs, the core side and the fabric side
+     - 8,190
+     - 2,711
+   * - output
+     - ``xte_output``
+     - 112
+     - 55
+   * - resets and wrappers
+     - two ``xte_reset`` (16), the read registers of the six SRAM wrappers
+       (4 x 544, 138 and 1,084) and the top's own tile reset copies and scan
+       ties (22)
+     - 3,436
+     - 822
+   * - sum
+     -
+     - 32,832
+     - 7,042
+
+The sum is 1,491 cells (4.8%) above the flat count. The registers agree within
+one (7,041 in the flat netlist, as in R03), so the difference lies in the logic. Flat
+synthesis sees across the unit boundaries, for example constant and unused
+ports, and maps the whole design at once. We have not split the 1,491 cells
+further, so a unit's figure is its size when built alone, not its exact share
+of the flat netlist. The solver and the packet port make up 60% of the sum,
+and the two alone exceed the plan's 17,000.
+
 Samples and sectors
 -------------------
 
@@ -345,7 +413,9 @@ is about 460 cycles against the required 4,000. Because an accepted sector is at
 least 1,024 words long, every sector is finished before the next ends and no
 queue builds while the output is not back-pressured. The workload run measures
 it to the first record word on ``pkt_out`` and prints
-``FIGURE estimate_latency_cycles``.
+``FIGURE estimate_latency_cycles``. It reads 457 cycles, the worst of ten
+back-to-back 1,024-word sectors (bench ``workload`` at d9a8a68, recorded by the
+sign-off run of R06).
 
 Packet port
 -----------
@@ -450,24 +520,95 @@ Timing budgets
 --------------
 
 Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV on
-cells and nets, 10% on the SRAMs (typical-only views), 27 ps setup and 8 ps hold
-uncertainty on ``core_clk`` and 75 ps and 8 ps on ``fab_clk``.
+cells and nets, 10% on the SRAMs, 27 ps setup and 8 ps hold uncertainty on
+``core_clk`` and 75 ps and 8 ps on ``fab_clk``. The kit's SRAM views are typical
+only and serve every corner, so a figure that rests on SRAM timing is an
+estimate. So is a top-level figure timed with the tiles' Liberty views in place
+of their netlists. Both are marked where they appear.
+
+Tile ports
+~~~~~~~~~~
 
 Because the pass-through latency is fixed, a tile crossing gets exactly one
 period, channel wire included. A tile output comes straight from a register and
-an input goes straight to a register. We split the period as follows.
+an input goes straight to a register. Port delays count from the mean clock
+arrival at the tile's port registers. We split the 888.8 ps period as follows.
 
 * Tile outputs are valid by 35% of the period (311 ps after the clock), giving an
   output delay of 578 ps.
 * Tile inputs are assumed at 45% (400 ps), giving an input delay of 400 ps.
-* The 10% between them (89 ps) covers the 5 um channel wire, the skew between
-  tiles and derates.
+* The 10% between them (88.9 ps) is the crossing gap. Half of it (44.4 ps)
+  covers the skew between the tiles' mean clock arrivals, a quarter (22.2 ps)
+  the offset of the top's registers from the tiles' flops, and the last
+  quarter (22.2 ps) the 5 um channel wire and derates.
 
-The north drain port and ``drain_shift`` take the same split. At the top, the
-sample input has 355 ps of input delay and the sample output 400 ps of output
-delay, both against ``core_clk``, and the packet port 1.25 ns each way against
-``fab_clk``. Every SRAM read is registered at the pins before any logic, because
-the access alone is 218 ps (240 ps derated).
+The stream registers stand in the delay-line column at the west edge, so an
+input register sits by its pin and an output crosses the tile to the east edge
+within its 311 ps. The signed-off tile meets both budgets at SS (R04). The
+north drain port and ``drain_shift`` take the same split.
+
+For hold, a tile output changes no earlier than 40 ps after the clock (a minimum
+output delay of -40 ps), and a tile input is timed as if it changed 25 ps after
+the clock. The 15 ps between the two cover what the tile's views do not show
+the top: the derated clock path inside the tile and the skew between
+neighbouring tiles. Flat timing of the routed top measured that difference. It
+missed hold into tile 0 by 5.2 ps at FF where the tile's views met it with 10 ps
+to spare, about 15 ps in all (R06). Before that finding the inputs were timed
+from 40 ps, and the tile of R04 was signed off that way. The tile of R08,
+built against 25 ps with hold repaired to 14 ps, signs off with +10.8 ps of
+hold at FF and +5.0 ps of setup at SS.
+
+At the top, the sample input has 355 ps of input delay and the sample output
+400 ps of output delay, both against ``core_clk``, and the packet port 1.25 ns
+each way against ``fab_clk``. Every SRAM read is registered at the pins before
+any logic, because the access alone is 218 ps (240 ps derated, an estimate from
+the typical-only views).
+
+Clock balance at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's registers exchange data with the tiles' flops at the feeder, the
+output register, the drain collection registers and the tile reset copies, so
+the top's tree is balanced to the tiles' flops rather than to the tile pins.
+A trunk along the band drives the eight tile clock pins, and delay stages on
+the early side, trunk or register tree, set the registers' mean arrival to the
+tile pins' arrival plus a target insertion at SS.
+
+The tile's own sign-off puts its flops 242 ps after its clock pin at SS (R04),
+but that figure includes the port driver of the tile's constraints. Behind a
+trunk buffer, flat timing of R05 put the tiles' flops 202 ps after their pins at
+SS and 129 ps at FF. With 242 ps as the target, R05's registers came 42.5 ps
+after the tiles' flops at SS and 36.4 ps at FF, beyond the 22.2 ps that the
+crossing gap allows. The register tree slows less than a tile from FF to SS,
+so no target matches both corners. We use 192 ps
+(``XTE_TILE_CLOCK_INSERTION``), 10 ps short of the tiles' 202 ps at SS, which
+was to leave the registers about 8 ps early at SS and 7 ps late at FF. Flat
+timing of R06 puts them 3.6 ps after the tiles' flops at SS and 18.5 ps at FF.
+Both are inside 22.2 ps, but both are later than the target implied, which we
+have not explained.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAMs hold their inputs for 50 ps after the clock, and every SRAM input
+comes straight from a register on the same tree. With 8 ps of hold
+uncertainty, an input needs 58 ps of clock-to-output and wire, and a scan flop
+gives 23 to 35 ps at FF. With balanced clocks, all 858 SRAM inputs would need
+hold buffers, 2,600 to 4,300 cells (review finding R10). We therefore hang each
+SRAM clock 60 ps ahead of the registers that drive its inputs, at SS where the
+tree is balanced. The input paths lose those 60 ps from their period and keep
+888.8 - 60 - 50 - 27 = 752 ps for a register straight to the pins, which is far
+more than they need. The read gains them, and its own hold stays covered by the
+access time. At FF the lead shrinks with the tree. After the tree step of R06
+the SRAM clock pins came on average 37 ps ahead of the registers at FF, which
+with the fastest flop just covers the 58 ps.
+
+Flat timing holds the lead at SS to 60 ps within the same 22.2 ps as the top's
+registers, so from 37.8 to 82.2 ps. At FF it must be positive and at most the
+88.9 ps crossing gap, which bounds what the input paths lose. After routing
+(R06) the leads at SS were 47 to 97 ps, and banks 2 and 3, at 97 ps, are
+outside the window. The 50 ps hold, the 218 ps access and every lead figure
+here rest on the typical-only SRAM views and are estimates.
 
 Floorplans
 ----------
@@ -476,12 +617,22 @@ Tile
 ~~~~
 
 The tile is logic only, at 58% utilization with a width to height of about 1:2.
-The floorplan script sizes it from the synthesized cells with their scan flops:
-3,266 um2 / 0.58 gives a core of 53.082 x 106.11 um (393 rows of 0.27 um) and a
-die of 54.162 x 107.19 um (5,805.6 um2). That die, as built at RTL freeze, is the
-tile's outline target, and the tile's sign-off configuration holds its area to
-it. Data runs
-west to east, and clock and control run north to south across it, as in the
+The tall shape gives the west and east edges room for their 153 stream pins
+each (55 ``thru``, 50 ``cur`` and 48 ``del``), about 0.7 um apart on M4, and keeps
+the row of eight tiles short.
+
+The floorplan script sizes the tile from the synthesized cells, counting every
+flop at the area of its scan twin because the scan swap comes after the
+floorplan. At TILE_LAGS 5 that is 3,266 um2 (3,127 um2 as synthesized, R01). At
+58% the core needs 3,266 / 0.58 = 5,631 um2. A 1:2 core of that area is
+sqrt(2 x 5,631) = 106.1 um high, which rounds to 393 rows of 0.27 um (106.11 um),
+and 5,631 / 106.11 = 53.07 um wide, which rounds to 983 sites of 0.054 um
+(53.082 um). A margin of 0.54 um on every side gives the die of 54.162 x
+107.19 um (5,805.6 um2). Repair and the clock tree took the routed tile from
+58% to 62.1% (R04). That die, as built at RTL freeze, is the tile's outline
+target, and the tile's sign-off configuration holds its area to it.
+
+Data runs west to east, and clock and control run north to south across it, as in the
 datapath cells of *Recent Work in VLSI Elements for Digital Implementations of
 Artificial Neural Networks* (Section 3.2). The stream pins fill the
 west and east edges at matched heights in the same bit order. The drain, clock,
@@ -500,17 +651,50 @@ fits. Signals route on M1 to M6, and the grid ends on M6 or M7.
 Top
 ~~~
 
-Across, the die holds about 15 um of feeder, eight 54.2 um tiles with seven
-5 um channels and 8 um of output register, and up, the 107.2 um tile row, a
-12 um band and the 84 um SRAM strip. With margins the die is 492.588 x
-206.01 um (101,478 um2), larger than the 430 x 190 um planned for the 4-lag
-tile. That die, as built at RTL freeze, is the top's outline target, and the
-top's sign-off configuration holds its area to it. The tile row runs along the south edge with tile
-0 at the west, all in R0, with plain 5 um channels (no cells), so each output pin
-faces the next tile's input pin. The feeder sits west of tile 0 and the output
-register east of tile 7. A band of about 12 um above the row holds the drain
-registers and the clock trunk. The SRAM strip (84 um) runs along the north edge.
-The snapshot buffer sits at its center above the channel between tiles 3 and 4,
+The floorplan script draws the die from the macro views, so it follows the tile
+as built. Tile origins sit on a 0.432 um grid across and a 2.16 um grid up,
+common multiples of the site, row and M4/M5 track pitches, so that a tile's
+sites, rows and pin tracks line up with the top's.
+
+Across, the die holds the 0.54 um margin, the feeder, eight tiles of
+54.162 um with seven channels, 8 um of output register and the margin again.
+The feeder is planned at 15 um, and tile 0 starts at the next grid point,
+15.552 um, which leaves the feeder 15.012 um. The tile pitch of 54.162 + 5 um
+rounds up to 59.184 um, so each channel is 5.022 um wide. The core's east edge
+rounds up to a site, 0.046 um more:
+
+    0.54 + 15.012 + 8 x 54.162 + 7 x 5.022 + 8 + 0.046 + 0.54 = 492.588 um
+
+Up, the die holds the margin rounded up to the 2.16 um grid, the 107.19 um tile
+row, a 12 um band, the 84 um SRAM strip, 0.12 um that rounds the core up to a
+row, and the margin:
+
+    2.16 + 107.19 + 12 + 84 + 0.12 + 0.54 = 206.01 um
+
+The strip is as high as the bank SRAMs (16.72 x 84.0 um), its tallest macros.
+The snapshot buffer (33.25 x 46.8 um) and the template bank (8.36 x 42.0 um)
+stand at its north edge with top logic below them. The feeder's 15 um take its
+2,930 cells (389 um2 as synthesized, see the unit table) in about a quarter of
+the 1,600 um2 of rows beside tile 0, which leaves room for the port, clock and
+repair buffers that join its fence (R05).
+
+The die is 492.588 x 206.01 um (101,478 um2), larger than the 430 x 190 um
+planned for the 4-lag tile. That die, as built at RTL freeze, is the top's
+outline target, and the top's sign-off configuration holds its area to it.
+
+The tile row runs along the south edge with tile 0 at the west, all in R0. Each
+tile's stream outputs leave its east edge on M4 at the heights and in the bit
+order of the next tile's inputs, so every net in a channel is a straight wire
+across it, with no turn, no crossing and no cell. A channel of 5 um is
+therefore enough, against the 10 um that the requirements allow. Rows stop
+2.6 um short of every macro, half a channel, so the channels have no rows,
+and the wire's delay is part of the 22.2 ps of the crossing gap kept for wire
+and derates. The routed top has channels of 5.02 um with no cells in them
+(R06).
+
+The feeder sits west of tile 0 and the output register east of tile 7. The
+12 um band above the row holds the drain collection registers and the clock
+trunk. The SRAM strip runs along the north edge. The snapshot buffer sits at its center above the channel between tiles 3 and 4,
 two banks on each side, and the template bank by the solver. Each macro is in R0
 or MY, pins toward the logic that uses it. Top logic fills the strip between
 macros, and the packet pins and FIFOs sit on the north edge where no macro is.
@@ -520,8 +704,54 @@ sources.
 Power
 -----
 
-We expect 8 to 12 mW a tile, 22.5 mW in SRAMs (4 mW per 256x128, 5 mW for the
-64x256, 1.5 mW for the 256x32) and about 10 mW of top logic, about 110 mW in all.
-The 3% static drop per rail is shared as 0.75% inside a tile and 2.25% from the
-top's bumps to the tile pins, because the drops add. SLVT cells stay at most 35%
-of the cells of each level.
+The plan expects 8 to 12 mW a tile, 22.5 mW in SRAMs (4 mW per 256x128, 5 mW
+for the 64x256, 1.5 mW for the 256x32) and about 10 mW of top logic, about
+110 mW in all. Sign-off measures 173.2 mW at TT for the top with its tiles, on
+the activity of the bench's workload run (run R06). That is the design's power
+figure. Its SRAM share is an estimate, because sign-off adds the plan's 4, 5
+and 1.5 mW to each SRAM, as the top's limits set them, on top of the
+typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - plan
+     - R06 sign-off, TT
+   * - tiles
+     - 8 x 8 to 12 mW
+     - 8 x 15.26 mW = 122.1 mW, each tile at its own sign-off figure (R04)
+   * - SRAMs
+     - 22.5 mW
+     - 22.5 mW as planned (estimate)
+   * - top logic and clock tree
+     - about 10 mW
+     - 28.7 mW, the remainder
+   * - total
+     - about 110 mW
+     - 173.2 mW
+
+The tiles account for 42 mW of the 63 mW difference. The records do not show
+why a tile draws 15.26 mW on the workload against the 8 to 12 mW planned, so
+that part is not yet explained. The remainder also holds whatever the SRAM
+views add beyond the planned 22.5 mW, and the records do not split it. The
+top's own logic has 39,323 cells after routing (R06) against about 17,000
+planned, which is in line with the higher figure but does not explain it by
+itself. SLVT cells stay at most 35% of the cells of each level.
+
+Static drop
+~~~~~~~~~~~
+
+The 3% static drop per rail, 21 mV of the 0.7 V typical supply, is shared as
+0.75% (5.25 mV) inside a tile and 2.25% (15.75 mV) from the top's bumps to the
+tile pins, because the drops add at a tile's cells. The top takes the larger
+share because it carries the current of the whole block across the die, while
+a tile carries only its own 15 mW to its M6 straps. With point sources
+the top's drop over the tile row read 3.6 to 4.4% against a 2% share (review
+finding R9). The split and pad-shaped bump sources on a 25 um grid, each rail
+every 50 um, brought it inside.
+
+Sign-off measures 0.42% on VDD and 0.46% on VSS inside the tile (R04), and
+1.29% on VDD and 1.14% on VSS at the top (R06). Added, the worst figures give
+1.71% on VDD against the 3%. The top's figures are taken at the power above,
+so they share its estimated SRAM part.

@@ -39,19 +39,31 @@ tile-final:
 # Written from the routed tile, or from the placed one where no route exists
 # (CI), one session a corner so that no view takes another corner's delays.
 TILE_VIEWS = $(TILE_WORK)/views
-TILE_VIEW_SOURCE = $(firstword $(wildcard $(TILE_RESULTS)/6_final.odb) $(TILE_WORK)/xte_tile_placed.odb)
-TILE_VIEW_FILES = $(TILE_VIEWS)/xte_tile.lef $(TILE_VIEWS)/xte_tile.v \
-	$(addprefix $(TILE_VIEWS)/xte_tile_,slow.lib typical.lib fast.lib)
+TILE_ROUTED = $(wildcard $(TILE_RESULTS)/6_final.odb)
+TILE_VIEW_SOURCE = $(or $(TILE_ROUTED),$(TILE_WORK)/xte_tile_placed.odb)
+TILE_VIEW_NAMES = xte_tile.lef xte_tile.v xte_tile_lvs.v $(addprefix xte_tile_,slow.lib typical.lib fast.lib)
+TILE_ROUTED_VIEW_NAMES = xte_tile.gds $(addprefix xte_tile_,slow.spef typical.spef fast.spef)
 
-tile-views: $(TILE_VIEW_FILES)
+tile-views: $(TILE_WORK)/views.stamp
 
-$(TILE_VIEW_FILES) &: $(TILE_VIEW_SOURCE) flow/views.tcl constraints/xte_tile_views.sdc
+# The sessions write into a folder of their own, and a view replaces the one
+# in use only where it differs. The top's flow synthesizes again whenever the
+# tile's abstract or Liberty is newer than its own database.
+$(TILE_WORK)/views.stamp: $(TILE_VIEW_SOURCE) flow/views.tcl constraints/xte_tile_views.sdc
+	rm -rf $(TILE_VIEWS)/new
 	for corner in slow typical fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TILE_VIEW_SOURCE) XTE_SDC=constraints/xte_tile_views.sdc \
-			XTE_VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+			XTE_VIEW_DIR=$(TILE_VIEWS)/new || exit 1; \
 	done
-	test ! -f $(TILE_RESULTS)/6_final.gds || cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/xte_tile.gds
+	$(if $(TILE_ROUTED),cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/new/xte_tile.gds)
+	cd $(TILE_VIEWS)/new && for view in $(TILE_VIEW_NAMES) $(if $(TILE_ROUTED),$(TILE_ROUTED_VIEW_NAMES)); do \
+		test -s $$view || { echo "missing tile view $$view"; exit 1; }; done
+	cd $(TILE_VIEWS)/new && for view in *; do \
+		cmp -s $$view ../$$view || { mv $$view ../$$view && echo "new tile view $$view"; }; done
+	$(if $(TILE_ROUTED),,cd $(TILE_VIEWS) && rm -f $(TILE_ROUTED_VIEW_NAMES))
+	rm -rf $(TILE_VIEWS)/new
+	touch $@
 
 tile-check:
 	THREADS=$(FLOW_THREADS) sh $(XTE_ROOT)/scripts/check_floorplan.sh $(or $(ODB),$(TILE_WORK)/xte_tile_placed.odb)

@@ -129,3 +129,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (router)
      - not read
      - r07_top_eco.rst
+   * - R08
+     - tile
+     - d9a8a68 (RTL), flow of the R08 record
+     - GDS, sign-off (8 threads)
+     - +5.0 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,504.5
+     - r08_rebuild.rst
+   * - R08
+     - top
+     - d9a8a68 (RTL), flow of the R08 record
+     - global route, stopped in detailed route
+     - +3.6 (global route)
+     - 0
+     - -24.2 (global route)
+     - 0
+     -
+     - 37,413 cells after the tree
+     - r08_rebuild.rst

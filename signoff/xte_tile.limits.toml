@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.075]
+
+[[goal]]
+figure = "die_area_um2"         # outline at RTL freeze: 54.162 x 107.19 um, 58% utilization, 1:2
+max = 5806

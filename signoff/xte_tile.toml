@@ -15,12 +15,13 @@ name = "shift"
 sdc = ["constraints/xte_tile_shift.sdc"]
 
 # Tile port budgets from the specification's timing split: inputs arrive by 45%
-# of the period and outputs are valid by 35%. The 40 ps minimum is the earliest
-# arrival from the neighbouring tile's register. Shift mode is held to the same
+# of the period and outputs are valid by 35%. Outputs change no earlier than
+# 40 ps after the clock, and inputs are held for arrivals from 25 ps on, which
+# leaves 15 ps for skew and derates between tiles. Shift mode is held to the same
 # budgets, which its 10 ns period meets with room.
 [[timing.port]]
 name = "*"
-input_ns = [0.040, 0.400]
+input_ns = [0.025, 0.400]
 output_ns = [0.0, 0.578]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -43,10 +44,3 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
-
-# OUTLINE
-# The die as built at RTL freeze (54.162 x 107.19 um) is the tile's outline
-# target, which the top's floorplan is drawn around.
-[[goal]]
-figure = "die_area_um2"
-max = 5805.7

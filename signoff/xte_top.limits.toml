@@ -59,3 +59,7 @@ max = 4000
 [[goal]]
 figure = "bench_sample_latency_cycles"     # FIGURE sample_latency_cycles, west port to east port
 max = 20
+
+[[goal]]
+figure = "die_area_um2"         # outline at RTL freeze: 492.588 x 206.01 um, tile row and SRAM strip
+max = 101479

@@ -4,8 +4,9 @@ patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/xte_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/xte_top/base/6_final.odb"
-gds = "build/flow_top/results/asap7/xte_top/base/6_final.gds"
+# The routed top after its ECO stage (make top-eco)
+odb = "build/flow_top/results/asap7/xte_top/eco/6_final.odb"
+gds = "build/flow_top/results/asap7/xte_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -174,13 +175,6 @@ sources.VSS = [
   ["M9", 466.165, 132.040], ["M9", 466.165, 136.040], ["M9", 466.165, 140.040], ["M9", 466.165, 144.040],
   ["M9", 466.165, 182.040], ["M9", 466.165, 186.040], ["M9", 466.165, 190.040], ["M9", 466.165, 194.040],
 ]
-
-# OUTLINE
-# The die as built at RTL freeze (492.588 x 206.01 um) is the top's outline
-# target.
-[[goal]]
-figure = "die_area_um2"
-max = 101479
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Scan ports take 40% of their clock's period each way, as the constraints state.

@@ -37,10 +37,11 @@ export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(XTE_ROOT)/flow/common/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(XTE_ROOT)/flow/common/cts_repair.tcl
-# Hold is repaired to 9 ps, so that the 6 ps kept for flat timing at the top
-# survive the 3 ps that detailed routing took. Setup keeps 10 ps, because
+# Hold is repaired to 14 ps, so that 10 ps are left for flat timing at the top
+# after the 3 ps that detailed routing took (R04 signed off at +6.3 ps with a
+# margin of 9, and hold inside a tile reads 4 to 6 ps worse in flat timing). Setup keeps 10 ps, because
 # detailed routing took 4 to 14 ps from the global-route estimate.
-export HOLD_SLACK_MARGIN = 9
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING

@@ -135,6 +135,56 @@ foreach net [$block getNets] {
 }
 utl::info FLW 989 "Split $split_count clock leaf nets whose sinks spanned more than 40 um."
 
+# DISTANT LEAF BUFFERS
+# The tree builder places a gated branch's lower buffers at the branch points
+# of its H-tree, which can lie tens of microns from the registers that they
+# drive. In R06 one such BUFx12 stood 30 um from its seven registers, which
+# saw 98 ps of clock slew at TT. Moving the buffer to its registers (R08) put
+# the long wire on the parent's net instead, where four such wires slowed the
+# parent's slew to 118 ps at FF and made the registers 40 ps late. A leaf
+# buffer farther than 10 um from the center of its registers now keeps its
+# place and drives a new BUFx12 at that center, which takes the registers.
+# The padding below balances the extra stage with the rest of the tree.
+set leaf_reach [ord::microns_to_dbu 10.0]
+set local_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {!$leaf || $driver eq "" || ![llength $sinks]
+      || ![string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [iterm_center $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $sinks]}]
+  set center_y [expr {$sum_y / [llength $sinks]}]
+  lassign [iterm_center $driver] driver_x driver_y
+  if {abs($driver_x - $center_x) + abs($driver_y - $center_y) <= $leaf_reach} {
+    continue
+  }
+  insert_stage $net $sinks [[$driver getInst] getMaster] "[$net getName]_local" $center_x $center_y
+  incr local_count
+}
+utl::info FLW 988 "Gave $local_count distant clock leaf buffers a buffer beside their registers."
+
 # REGISTER TREE PADDING
 # The tree builder leaves the registers' arrivals spread over about 100 ps,
 # mostly because it balances the gated branches coarsely against the free

@@ -74,7 +74,10 @@ export HOLD_SLACK_MARGIN = 10
 # routing, data nets that repair at global route had passed read up to
 # 0.48 ns of slew against 0.32 (R05), so repair aims 20% below the limit.
 export SLEW_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing and extraction took 22 ps of setup from the global-route
+# estimate in R06 (-5.9 to -27.6 ps), so repair after the tree and at global
+# route aims 20 ps above zero.
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

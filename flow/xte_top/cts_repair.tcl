@@ -36,6 +36,9 @@ repair_timing_helper -hold
 # of 6,418 buffers), so it gets the reach of detailed placement.
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
+
+source [file join [file dirname [info script]] leaf_buffers.tcl]
+report_leaf_buffers 10.0
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -47,52 +47,82 @@ foreach net [$block getNets] {
 }
 
 # CLOCK LEAF BUFFERS
-# Legalization after the tree can leave a leaf buffer far from its
-# registers: in R06 one BUFx12 of a gated solver branch stood 30 um east of
-# the seven registers that it drives, which saw 98 ps of clock slew at TT. A
-# leaf buffer more than 10 um from the center of its registers moves to that
-# center, and the longer wire goes ahead of it.
-set leaf_reach [ord::microns_to_dbu 10.0]
-set moved_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+# The tree step gives distant leaf buffers a buffer beside their registers.
+# Leaves are only counted here, since moving one lengthens its parent's net.
+source [file join [file dirname [info script]] leaf_buffers.tcl]
+report_leaf_buffers 10.0
+
+# SRAM CLOCK LEADS
+# Each SRAM's clock is to lead the registers that drive its inputs by 60 ps
+# at the slow corner. The tree step sets that on placement parasitics, and
+# on the routed R06 database banks 2 and 3 then led by 97 ps (flat timing)
+# against the 49 to 67 ps that the tree step had measured. An SRAM that leads
+# by more than 70 ps on the routed wires gets one delay stage ahead of its
+# clock buffer for each 20 ps over 60.
+source /opt/signoff/sdc.tcl
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [dict get $times core_clk slow]}]
+  }
+  return [sta::time_sta_ui [expr {$total / [llength $pins]}]]
+}
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set sram_pads 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "xte_tile"} {
     continue
   }
-  set driver ""
-  set sinks {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks [$iterm getInst]
+  set name [$inst getName]
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_pin $iterm
     }
   }
-  if {!$leaf || $driver eq "" || ![llength $sinks]
-      || ![string match BUFx12_* [[[$driver getInst] getMaster] getName]]} {
-    continue
+  if {$clock_pin eq ""} {
+    utl::error FLW 975 "No clock net on $name."
   }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $sinks {
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set drivers {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string match */CLK [get_full_name $start]]} {
+      lappend drivers $start
+    }
   }
-  set center_x [expr {$sum_x / [llength $sinks]}]
-  set center_y [expr {$sum_y / [llength $sinks]}]
-  set buffer [$driver getInst]
-  set box [$buffer getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2 - $center_y)}]
-  if {$distance > $leaf_reach} {
-    $buffer setLocation [expr {$center_x - [$box getDX] / 2}] [expr {$center_y - [$box getDY] / 2}]
-    $buffer setPlacementStatus PLACED
-    incr moved_leaves
+  if {![llength $drivers]} {
+    utl::error FLW 976 "No register drives the inputs of $name."
+  }
+  set clock_arrival [mean_arrival [get_pins "$name/[[$clock_pin getMTerm] getName]"]]
+  set lead [expr {[mean_arrival $drivers] - $clock_arrival}]
+  set stages [expr {$lead > 70.0 ? int(round(($lead - 60.0) / 20.0)) : 0}]
+  utl::info FLW 977 [format "%s clocked %.1f ps ahead of its input registers, %d delay stages added." $name $lead $stages]
+  if {$lead < 37.8} {
+    utl::warn FLW 978 [format "%s leads its input registers by %.1f ps only." $name $lead]
+  }
+  set buffer ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set pad [odb::dbInst_create $block $pad_master "sram_clock_eco_pad_[incr sram_pads]"]
+    set padded [odb::dbNet_create $block "sram_clock_eco_pad_$sram_pads"]
+    $padded setSigType CLOCK
+    $input disconnect
+    $input connect $padded
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $padded
+    $pad setLocation {*}[$buffer getLocation]
+    $pad setPlacementStatus PLACED
   }
 }
-utl::info FLW 979 "Moved $moved_leaves clock leaf buffers to their registers."
 
 # REPAIR
 # The global router takes the flow's layer settings again before it starts.
@@ -146,7 +176,24 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+# A route that stops on a pin without access point (DRT-1231), on nets that
+# the ECO did not touch, is started again with every signal wire destroyed
+# and the guides kept.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
+  utl::warn FLW 974 "Detailed route stopped ($message); routing every signal net again."
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+}
+
+# Rerouted nets can break the antenna rules again.
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+}
 if {![design_is_routed]} {
   error "The ECO left unrouted nets."
 }

@@ -30,7 +30,13 @@ TOP_SDC_FILES = $(wildcard $(XTE_ROOT)/flow/xte_top/xte_top_*.sdc)
 TOP_ORFS = $(TOP_MAKE) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_top/config.mk WORK_HOME=$(TOP_WORK) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# The synthesized database holds the tile's abstract, so a newer tile view
+# (the routed tile after the placed one) writes it again, and every stage
+# after it follows.
 top-synth: tile-abstract
+	for view in $(TILE_VIEW_FILES); do \
+		test ! $$view -nt $(TOP_RESULTS)/1_synth.odb || rm -f $(TOP_RESULTS)/1_synth.odb; \
+	done
 	$(TOP_ORFS) synth
 
 # The flow reads the SDC once, at synthesis. A changed SDC part is brought in
@@ -54,6 +60,9 @@ top-place: top-synth $(TOP_RESULTS)/1_2_yosys.sdc
 # only when its database is newer.
 top-cts: top-synth $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/4_1_cts.odb
+	test $(TOP_WORK)/xte_top_place_buffers.rpt -nt $(TOP_RESULTS)/3_place.odb || \
+		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_buffers.tcl RUN_LOG_NAME_STEM=3_report_buffers \
+		XTE_ODB=$(TOP_RESULTS)/3_place.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_place_buffers
 	test $(TOP_WORK)/xte_top_cts.rpt -nt $(TOP_RESULTS)/4_1_cts.odb || \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_placed.tcl RUN_LOG_NAME_STEM=4_report_cts \
 		XTE_ODB=$(TOP_RESULTS)/4_1_cts.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_cts
@@ -78,33 +87,45 @@ top-final: top-route
 	$(PYTHON_EXE) $(XTE_ROOT)/flow/xte_top/layout_picture.py $(TOP_WORK)/xte_top_routed.boxes $(TOP_WORK)/xte_top_routed.png
 
 # TOP VIEWS
-# Written from the final database, one session a corner and one a mode.
+# Written from the database that sign-off reads, one session a corner and one
+# a mode. That is the ECO's final database where the ECO stage has run, and
+# the route's own otherwise. An ECO database older than the route belongs to
+# an earlier one and stops the target.
 TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO)/6_final.odb),$(TOP_ECO),$(TOP_RESULTS))
 
-# The flow's run target pipes the tool through tee, which hides its exit
-# status, so the views are cleared first and each is looked for at the end.
+# A session that stops part way can leave some of its views written, so the
+# folder is cleared first and each view is looked for at the end.
 top-views: top-final
+	test ! -f $(TOP_ECO)/6_final.odb || test $(TOP_ECO)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
+		{ echo "$(TOP_ECO)/6_final.odb is older than the route: run make top-eco"; exit 1; }
+	@echo "top views from $(TOP_VIEW_SOURCE)/6_final.odb"
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
+			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TOP_VIEW_SOURCE)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 	for mode in func shift; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
-			XTE_VIEW_CORNER=slow XTE_VIEW_MODE=$$mode XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
+			XTE_VIEW_CORNER=slow XTE_VIEW_MODE=$$mode XTE_ODB=$(TOP_VIEW_SOURCE)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/xte_top.gds
-	for view in xte_top.lef xte_top.v xte_top_func.sdc xte_top_shift.sdc \
+	cp $(TOP_VIEW_SOURCE)/6_final.gds $(TOP_VIEWS)/xte_top.gds
+	for view in xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_shift.sdc \
 		$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_$(corner).spef); do \
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # ECO ON THE ROUTED TOP
 # Repair on the routed database with its own extracted parasitics, as a flow
 # variant of its own. The flow's final report and GDS merge then run on it.
+# Its database is the top's signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
+TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl
 
 top-eco: top-final
-	rm -rf $(TOP_ECO)
+	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
+	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco $(TOP_WORK)/reports/asap7/xte_top/eco
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_start.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
@@ -112,4 +133,5 @@ top-eco: top-final
 		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	test -f $(TOP_ECO)/6_final.gds
+	test -f $(TOP_ECO)/6_final.odb
+	test -f $@

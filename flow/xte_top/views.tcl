@@ -11,6 +11,8 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(XTE_ODB)
+set view_dir $::env(XTE_VIEW_DIR)
+file mkdir $view_dir
 
 # A routed database has its extracted parasitics beside it. One that is not
 # yet routed gets the placement estimate and writes no parasitics.
@@ -24,7 +26,6 @@ if {[file exists $spef]} {
   utl::warn FLW 983 "No $spef, so the views use placement parasitics."
 }
 set ::clock_tree_built 1
-file mkdir $::env(XTE_VIEW_DIR)
 
 # CONSTRAINTS
 # A mode's constraints are written out flat, with the port budgets tied to
@@ -32,24 +33,108 @@ file mkdir $::env(XTE_VIEW_DIR)
 if {[info exists ::env(XTE_VIEW_MODE)]} {
   read_sdc flow/xte_top/xte_top_$::env(XTE_VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $::env(XTE_VIEW_DIR)/xte_top_$::env(XTE_VIEW_MODE).sdc
+  write_sdc -no_timestamp $view_dir/xte_top_$::env(XTE_VIEW_MODE).sdc
 
 # TIMING MODEL
 } else {
   read_sdc flow/xte_top/xte_top_views.sdc
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name "xte_top_$corner" $::env(XTE_VIEW_DIR)/xte_top_$corner.lib
+  write_timing_model -library_name xte_top_$corner $view_dir/xte_top_$corner.lib
 
-  # ASAP7 has one set of extraction rules, so every corner's parasitics are
-  # those of the final extraction.
+  # ASAP7 has one set of extraction rules, so the slow, typical and fast
+  # parasitics are one extraction, copied under each corner's name.
   if {[file exists $spef]} {
-    file copy -force $spef $::env(XTE_VIEW_DIR)/xte_top_$corner.spef
+    exec cp $spef $view_dir/xte_top_$corner.spef
+  }
+}
+
+# NETLISTS
+# The routed netlist leaves out the cells without logic. The LVS netlist keeps
+# taps, fillers and decaps, with every supply pin.
+set block [ord::get_db_block]
+set typical [expr {$corner eq "typical" && ![info exists ::env(XTE_VIEW_MODE)]}]
+if {$typical} {
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] && $master ni $physical} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $view_dir/xte_top.v
+  write_verilog -include_pwr_gnd $view_dir/xte_top_lvs.v
+}
+
+# ABSTRACT
+# The abstract is kept only if every supply pin of the database is in it, with
+# its use and the same shapes on the same layers.
+if {$typical} {
+  set lef $view_dir/xte_top.lef
+  file delete $lef $lef.unchecked
+  write_abstract_lef -bloat_occupied_layers $lef.unchecked
+
+  set expected {}
+  set wrong {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set pins 0
+    foreach bterm [$net getBTerms] {
+      set layers {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      if {[llength $layers]} {
+        dict set expected [$bterm getName] [list [$net getSigType] $layers]
+        incr pins
+      }
+    }
+    if {!$pins} {
+      lappend wrong "[$net getName] has no pin shapes in the database"
+    }
+  }
+  if {![dict size $expected]} {
+    lappend wrong "the database has no supply pins"
   }
 
-  # Abstract and netlist
-  if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers $::env(XTE_VIEW_DIR)/xte_top.lef
-    write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $::env(XTE_VIEW_DIR)/xte_top.v
+  set uses {}
+  set shapes {}
+  set pin ""
+  set lef_file [open $lef.unchecked]
+  foreach line [split [read $lef_file] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+      dict set uses $pin $use
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s} $line]} {
+      dict lappend shapes $pin $pin_layer
+    }
   }
+  close $lef_file
+
+  dict for {name pin} $expected {
+    lassign $pin use layers
+    if {![dict exists $shapes $name]} {
+      lappend wrong "$name has no shapes"
+    } elseif {![dict exists $uses $name] || [dict get $uses $name] ne $use} {
+      lappend wrong "$name is not USE $use"
+    } elseif {[lsort [dict get $shapes $name]] ne [lsort $layers]} {
+      lappend wrong "$name has [llength [dict get $shapes $name]] shapes on [lsort -unique [dict get $shapes $name]],\
+        the database [llength $layers] on [lsort -unique $layers]"
+    } else {
+      utl::info FLW 961 "Abstract pin $name: USE $use, [llength $layers] shapes on [lsort -unique $layers]."
+    }
+  }
+  if {[llength $wrong]} {
+    utl::error FLW 962 "Supply pins wrong in $lef.unchecked: [join $wrong {; }]."
+  }
+  file rename $lef.unchecked $lef
 }

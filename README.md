@@ -18,27 +18,28 @@ The run records are in [runs/](runs/).
 ## Status
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
-on the tile built with the flow of 9c29f5e (run R04, repeated from an empty
-build at 091de09 with the same figures, and again at 51b884a on the same
-build). The top was routed a second time with its GDS (run R06, RTL d9a8a68,
-flow 0a2ff14), and its full sign-off run passes 26 checks, DRC, LVS, IR drop,
-equivalence, crossings and the bench among them. It misses setup at SS by
-27.6 ps on 31 endpoints, hold at FF by 7.1 ps on 16 endpoints, and the clock
-slew limit on 37 register clock pins, all listed in signoff/pending, so the
-design as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff
-run` on both levels signs it off.
+on the tile rebuilt from an empty build folder with its inputs timed for hold
+from 25 ps (run R08, RTL d9a8a68). The best routed top is still that of run R06
+(RTL d9a8a68, flow 0a2ff14), whose full sign-off run passes 26 checks, DRC,
+LVS, IR drop, equivalence, crossings and the bench among them. It misses setup
+at SS by 27.6 ps on 31 endpoints, hold at FF by 7.1 ps on 16 endpoints, and
+the clock slew limit on 37 register clock pins, all listed in signoff/pending,
+so the design as a whole is **not signed off**. Only a `SIGNOFF PASS` from
+`signoff run` on both levels signs it off. The top's next run (R09, with the
+changes of the R08 record) was being routed when this was written.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit message. The dies as built, 54.162 x 107.19 um for
 the tile and 492.588 x 206.01 um for the top, are the outline targets, held by
-goals in the sign-off configurations.
+goals in the locked limits.
 
 Closed:
 
-- Tile: GDS, hand-off views (`make tile-views tile-sdc`) and a full sign-off
-  run that passes every check (R04), including equivalence, DRC, IR drop and
-  power. The slice check passes after detailed placement and after routing.
+- Tile: GDS, hand-off views (`make views-tile`) and a full sign-off run that
+  passes every check (R08, and R04 before it), including equivalence, DRC, IR
+  drop and power. The slice check passes after detailed placement and after
+  routing (R08).
 - Top: GDS and a full sign-off run (R06) in which every check but slack and
   clocks passes, including DRC on the whole die, LVS by connectivity, IR
   drop, power, slew and capacitance, crossings, equivalence with the
@@ -74,10 +75,15 @@ Open:
   clocks of banks 2 and 3, 97 ps ahead of their input registers at SS
   against at most 82.2 ps. The top's registers now lie 3.6 ps (SS) and
   18.5 ps (FF) after the tiles' flops, inside the 22.2 ps limit.
-- The top has 39,323 cells after routing against about 17,000 planned. The
-  sign-off size check, which leaves buffers and ties aside, counts 29,140
-  and passes. 4,906 of the buffers come from repair at placement, most of
-  them since the feeder and output fences (R05).
+- The top has 39,323 cells after routing (R06). Its own synthesized logic,
+  31,341 cells, stands as its size, measured by unit in the specification.
+  The sign-off size check, which leaves buffers and ties aside, counts 29,140
+  and passes. Of the 5,238 repair buffers after placement, 145 stand in the
+  feeder and output fences, so the fences are not their cause (R08).
+- The tile's Liberty views read hold 22 to 69 ps better than flat timing on
+  a chain of tiles, because the timing model keeps the late analysis only.
+  The comparison on the routed top (scripts/views_agreement.sh, part of `make
+  own-checks`) has not yet run.
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
@@ -89,7 +95,7 @@ hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +19.0 ps setup at SS, +6.3 ps hold at FF (sign-off) | R04 (RTL b336208, flow 9c29f5e) |
+| core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R08 (RTL d9a8a68) |
 | core clock, top | the same | +28.7 ps after detailed placement with ideal clocks; routed -27.6 ps setup at SS, -7.1 ps hold at FF (sign-off) | R03d, R06 (RTL d9a8a68, flow 0a2ff14) |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, d9a8a68 |
 | estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, d9a8a68 |
@@ -98,8 +104,8 @@ hold.
 | tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan, 62.1% routed; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R04 |
 | channels | at most 10 um | 5.02 um, no cells in them | R06 |
 | SLVT share | at most 35% per level | tile 27.8% routed, top 17.3% placed | R04, R06 |
-| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.42%, VSS 0.46%; top VDD 1.29%, VSS 1.14% (sign-off) | R04, R06 |
-| power | | tile 15.26 mW on the workload at TT; top with its tiles 173.2 mW (sign-off) | R04, R06 |
+| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.41%, VSS 0.46%; top VDD 1.29%, VSS 1.14% (sign-off) | R08, R06 |
+| power | | tile 15.39 mW on the workload at TT; top with its tiles 173.2 mW (sign-off) | R08, R06 |
 | clock tree, tile | | insertion 242 ps SS, skew 21.6 ps (sign-off) | R04 |
 | clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 3.6 ps (SS) and 18.5 ps (FF) after the tiles' flops; SRAM clocks 47 to 97 ps early at SS; register clock spread 128 ps at SS (flow) | R06 |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R04, R06 |
@@ -133,12 +139,15 @@ The full build is
 
     make signoff
 
-which builds the tile and the top from a clean checkout to GDS (`make views`
+which builds the tile and the top from a clean checkout to GDS, runs the
+top's ECO stage on its routed database (`make top-eco`, flow/xte_top/eco.tcl,
+whose database is the one signed off; `make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
 routing, and the own checks of `make own-checks`: flat timing across both
-levels with the clock figures (scripts/flat_timing.sh), a scan shift simulation
+levels with the clock figures (scripts/flat_timing.sh), the agreement of the
+tile's views with flat timing (scripts/views_agreement.sh), a scan shift simulation
 through every chain (scripts/scan_shift.py) and a four-state simulation after
 reset (scripts/four_state.py). It takes several hours on 8 threads. Each own
 check has bad inputs in tests/cases/checks/ on which it was seen to fail.
