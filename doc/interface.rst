@@ -435,7 +435,7 @@ Resets
    * - core reset, outgoing packet started on ``pkt_out``
      - finished from FIFO storage; packets not yet started are discarded
    * - ``fab_rst_n`` asserted
-     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at once; a packet on ``pkt_out`` is cut; the core abandons a request in progress and discards both FIFOs' contents; the core's other logic runs on
+     - ``pkt_in_ready`` and ``pkt_out_valid`` fall when the synchronized reset reaches the fabric logic, 4 ``fab_clk`` cycles after ``fab_rst_n`` falls; a packet on ``pkt_out`` is cut; the core abandons a request in progress and discards both FIFOs' contents; the core's other logic runs on
    * - estimate ready while the port is closed
      - waits in the solver until the port reopens, unless the core is reset
    * - port reopens

@@ -755,3 +755,152 @@ Sign-off measures 0.42% on VDD and 0.46% on VSS inside the tile (R04), and
 1.29% on VDD and 1.14% on VSS at the top (R06). Added, the worst figures give
 1.71% on VDD against the 3%. The top's figures are taken at the power above,
 so they share its estimated SRAM part.
+
+Test plan
+---------
+
+The top-level testbench plays eleven runs of vectors that the reference model
+generates together with every expected response and estimate record. In every
+run it compares each word on the east port with the west word of 11 cycles
+before, and each packet on ``pkt_out`` with the model. The runs ``normal``,
+``readback``, ``backpressure``, ``framing``, ``templates``, ``context`` and
+``contention`` cover the datapath, the registers and memories, back-pressure and
+the accesses that meet. The table shows where the resets, the port closing and
+the workload are tested.
+
+In the three reset runs a cut group is placed next to most resets: a short READ
+followed by a WRITE, which the reset may cut. The testbench lines each reset up
+with the transfer it cuts, checks the cut packets' responses for form only, and
+compares everything else. A header that belongs to a reset is offered as soon
+as that reset is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - run or script
+     - what is checked
+   * - ``core_rst_n`` alone, in mid-traffic
+     - ``reset_core``
+     - 26 core resets, each during a cut group, with samples running. Every
+       response outside the cut groups and the closing estimate must match.
+   * - ``fab_rst_n`` alone, in mid-traffic
+     - ``reset_fabric``
+     - 26 fab resets in the same way, while one sector runs across all of them.
+       Its estimate at the end shows that samples, correlation and averaging
+       ran on.
+   * - a finished estimate waits in the solver while the port is shut
+     - ``reset_fabric``
+     - A fab reset 395 cycles after a sector's end parks the core before the
+       record is ready and releases it afterwards. The record must arrive whole
+       once the port has reopened.
+   * - both resets together
+     - ``reset_both``
+     - 26 resets of both inputs at once, on random register settings and cut
+       groups of random length, and one that cuts a sector, whose end then
+       counts as ``orphan_end``.
+   * - minimum reset lengths, from a random start state
+     - every run
+     - Every reset in the vectors lasts exactly 16 core or 8 fab cycles, and
+       the testbench fails a shorter one. The power-on reset of every run also
+       has both inputs at their minimum, from whatever state the registers start
+       in (random in the gate-level runs).
+   * - a reset in each cycle of a transfer between the clocks
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - For each kind of reset, one in each of the 14 fab cycles from the cut
+       READ's header (the request's crossing, its execution and the crossing of
+       its response's pointer) and in each of the 12 from the response's header.
+       Each run prints the cycles it hit.
+   * - a reset in each cycle of the port handshake
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - 12 pairs of each kind, the second reset 0 to 11 fab cycles after the
+       release of the first. The port opens again 9 to 10 cycles after the
+       release, so every cycle of the reopening is hit. A read follows each
+       pair.
+   * - an access in the first cycle after each reset
+     - every run
+     - The first sample word taken after the core's logic leaves reset must
+       come out unchanged, once for every release. After each release, a waiting
+       header must be taken in the first cycle with ``pkt_in_ready`` at 1.
+   * - no transfer while the fabric's logic is in reset
+     - every run
+     - The fabric's logic is in reset from the fifth fab edge after
+       ``fab_rst_n`` falls (four for its synchronizer and tree) to the fourth
+       after it rises. At those edges ``pkt_in_ready`` and ``pkt_out_valid``
+       must be 0.
+   * - no packet started while the core's logic is in reset
+     - every run with a core reset
+     - ``close_req`` is set at the fifth core edge after ``core_rst_n`` falls,
+       and the fabric acts on it at the third fab edge after that, so a header
+       may still be taken at that edge and appear on ``pkt_out`` at the next.
+       With one edge spare, no header may be taken from the fifth fab edge and
+       none may appear from the sixth, until three fab edges after the core's
+       logic leaves reset. Before the first header after a core reset,
+       ``pkt_in_ready`` must have been 0 for at least four fab cycles.
+   * - the sample port in reset
+     - every run
+     - A word taken while the core's logic is in reset must come out as zeros.
+       The samples and context of every other word must come out exactly, and
+       its markers too unless a reset reached a register on its way.
+   * - four-state outputs after reset
+     - four-state simulation of the routed netlists (``four_state.py``, run by
+       ``make own-checks``)
+     - Both resets at their minimum length from an all-X start. From each
+       release on, the outputs (``pkt_out_data`` while it is valid),
+       ``drain_shift`` and the tile resets show no X or Z, and the east port
+       shows zeros until the first word after reset, which arrives 11 cycles
+       after it was driven.
+   * - scan shift through every chain
+     - scan shift simulation of the routed netlists (``scan_shift.py``, run by
+       ``make own-checks``)
+     - The five chains are traced from ``scan_in`` to ``scan_out``, four on
+       ``core_clk`` through tiles 0 to 7 and one on ``fab_clk``. A walking one
+       and a pseudo-random stream are shifted through each in shift mode and
+       compared bit by bit, which also measures each chain's length and
+       inversion.
+   * - sustained workload: one estimate per reader per sector, its latency,
+       the activity for power
+     - ``workload``
+     - Ten back-to-back 1,024-word sectors on one context. Each record is
+       compared with both readers' estimates, and there must be exactly one
+       record for each sector end. The worst time from the end word on the
+       west port to the record's header on ``pkt_out`` is printed as
+       ``FIGURE estimate_latency_cycles`` and must stay within 4,000 cycles.
+       Sign-off takes the power activity from this run.
+
+All runs pass on the RTL in ``signoff run signoff/xte_top.toml --only
+lock,design,bench``, with the workload at 457 cycles. The cycles hit by the
+sweeps and the reopening after 9 to 10 fab cycles are from the runs' own
+reports in that check. No design fault was found, so there is no known miss.
+
+The sweeps leave some gaps. A cut template read takes 18 to 19 fab cycles to
+show its response, so its last cycles before the response are not swept. A
+second reset of the other kind inside the handshake (a fab reset while the
+core's reset reopens the port, and the reverse) is not tested. The design
+drops ``pkt_in_ready`` and ``pkt_out_valid`` when its synchronized fabric reset
+arrives, four fab cycles after ``fab_rst_n`` falls, as *Habu-XTE interface*
+states, and the bench holds it to that.
+
+Margin of the reset vectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the zero-delay simulation every two-stage synchronizer passes a change at the
+first destination edge after it, the earliest a crossing can land. In silicon
+the same crossing may land one destination cycle later. After a core reset the
+fabric still starts a packet waiting in its output FIFO until ``close_req``
+arrives, and discards it after that. The earlier ``reset_core`` vectors let a
+core reset meet compared responses still queued behind a stalled packet, and
+in one case the queued response started on the very edge at which ``close_req``
+landed. That response had been in storage for 30 fab cycles, so only a later
+``close_req`` could move, and a later one lets it start all the same. A
+response whose own pointer crosses within a cycle of ``close_req`` can start a
+cycle late in silicon and be lost, though, so one fab cycle is no margin the
+vectors can rely on.
+
+The testbench therefore holds every reset until all compared responses
+requested before it have left the port. Only cut packets, which are checked
+for form, ever meet a reset, and no expected packet depends on the cycle in
+which a crossing lands. The fab reset that shuts the port around a finished
+record has room as well. The core parks about 11 core cycles before the record
+is ready and leaves the parked state about 14 after, four fab cycles or more
+either way.

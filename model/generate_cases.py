@@ -310,10 +310,12 @@ class Packet:
 
 
 class Reset:
-    def __init__(self, cycle, core, fabric):
+    def __init__(self, cycle, core, fabric, follows=False, holds_record=False):
         self.cycle = cycle
         self.core = core
         self.fabric = fabric
+        self.follows = follows  # placed by the testbench after the release of the one before
+        self.holds_record = holds_record  # a fab reset that shuts the port as a record is finished
 
     def release(self):
         length = 0
@@ -409,8 +411,8 @@ class Run:
         self.send_all(write_span(xm.TEMPLATE_BASE + xm.PROFILE_BASE,
                                  [words[xm.PROFILE_BASE + a] for a in range(64)]), 0)
 
-    def reset(self, cycle, core, fabric):
-        self.resets.append(Reset(cycle, core, fabric))
+    def reset(self, cycle, core, fabric, follows=False, holds_record=False):
+        self.resets.append(Reset(cycle, core, fabric, follows, holds_record))
 
     # TIMING
 
@@ -604,7 +606,7 @@ class Run:
                     windows["commit"].append((packet.window[0], packet.window[1] + COMMIT_WINDOW,
                                               None))
         busy = windows["sector"] + windows["average"] + windows["solve"]
-        resets = [(reset.cycle - 4, reset.release() + RESET_WINDOW) for reset in self.resets]
+        resets = [(reset.cycle - 4, reset.release() + RESET_WINDOW, reset) for reset in self.resets]
         if self.pattern == PATTERN_STALL:
             start = (self.stall[0], self.stall[0])
             output = [packet.window for packet in self.packets if response_length(packet.words)]
@@ -632,7 +634,8 @@ class Run:
                 if packet.window[1] >= reset.cycle - 4 and packet.window[0] < reset.release():
                     raise xm.OutcomeUncertain("%s: request %d meets a reset" % (self.name, index))
         for window in resets:
-            if any(overlap(window, other) for other in busy):
+            held = window[2].holds_record and not window[2].core
+            if not held and any(overlap(window, other) for other in busy):
                 raise xm.OutcomeUncertain("%s: a reset meets a sector window" % self.name)
             for low, _, _ in windows["latch"]:
                 if window[0] - 20 <= low <= window[1] + HISTORY_GUARD:
@@ -674,6 +677,7 @@ class Run:
         reset_words = []
         for reset in self.resets:
             reset_words.append(reset.cycle | int(reset.core) << 32 | int(reset.fabric) << 33
+                               | int(reset.follows) << 34
                                | CORE_RESET_CYCLES << 40 | FAB_RESET_CYCLES << 48)
 
         info = [0] * 16
@@ -1022,7 +1026,25 @@ def run_contention(tile_lags):
     return run
 
 
+# The testbench sweeps each kind of reset over 14 fab cycles from the header
+# of a cut READ and 12 from the header of its response, one cycle a reset.
 RESET_ITERATION = 400
+RESET_SWEEP = 26
+
+# A second reset of the same kind follows the release of a first one inside
+# the handshake that reopens the port. The testbench places it 0 to
+# PAIR_GAPS - 1 fab cycles after that release, one cycle further for each
+# pair, which reaches past the cycle in which the port opens again. Its cycle
+# here is the earliest release of the first, and the next pair follows
+# PAIR_SPACING cycles later.
+PAIR_SPACING = 290
+PAIR_RELEASE = {"core": CORE_RESET_CYCLES, "fabric": 21, "both": 21}
+PAIR_GAPS = 12
+
+# A fab reset this many cycles after a sector end parks the core about 17
+# cycles later and lets it leave the parked state about 42 cycles later. The
+# sector's record is ready about 423 cycles after the end, near the middle.
+RECORD_HOLD = 395
 
 
 def reset_iteration(run, base, offset, core, fabric, cut_packets, first_read=None):
@@ -1034,15 +1056,30 @@ def reset_iteration(run, base, offset, core, fabric, cut_packets, first_read=Non
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_SKEW, 4)] + random_config(run), at=0)
 
 
+def reset_pairs(run, base, kind):
+    core = kind in ("core", "both")
+    fabric = kind in ("fabric", "both")
+    for _ in range(PAIR_GAPS):
+        second = base + PAIR_RELEASE[kind]
+        run.reset(base, core, fabric)
+        run.reset(second, core, fabric, follows=True)
+        run.send(xm.read_packet(xm.REG_ID, 4), at=second, after_reset=True, named_reset=True)
+        base = second + PAIR_SPACING
+    return base
+
+
+# The READ goes first and is short, so that a sweep from its header covers the
+# request, its execution and the crossing of its response, and the WRITE
+# behind it is cut on its way in.
 def cut_traffic(run, count=2):
     packets = []
     for index in range(count):
         if index % 2 == 0:
+            packets.append(xm.read_packet(xm.REG_PARAM, int(run.rng.integers(1, 5))))
+        else:
             length = int(run.rng.integers(1, 9))
             values = [int(value) for value in run.rng.integers(0, 32, length)]
             packets.append(xm.write_packet(xm.REG_SKEW + 24, values))
-        else:
-            packets.append(xm.read_packet(xm.REG_PARAM, int(run.rng.integers(1, 16))))
     return packets
 
 
@@ -1059,31 +1096,21 @@ def run_reset_core(tile_lags):
     run = Run("reset_core", tile_lags, 808, pattern=PATTERN_TOGGLE)
     run.setup([0, 1, 2, 3], commit=False)
     base = 1800
-    for iteration in range(24):
-        # Every other pair of iterations cuts a template read instead of a
-        # register read, behind a WRITE short enough that the reset sweep
-        # reaches the template accesses.
+    for iteration in range(RESET_SWEEP):
+        # every other pair of iterations cuts a template read instead of a register read
         first_read = None
         if iteration % 4 < 2:
-            packets = [xm.write_packet(xm.REG_SKEW + 24, [int(run.rng.integers(0, 32))]),
-                       xm.read_packet(xm.TEMPLATE_BASE + iteration, 15)]
+            packets = [xm.read_packet(xm.TEMPLATE_BASE + iteration, 4),
+                       xm.write_packet(xm.REG_SKEW + 24, [int(run.rng.integers(0, 32))])]
             first_read = xm.read_packet(xm.TEMPLATE_BASE + xm.PROFILE_BASE + 2 * iteration, 9)
         else:
-            packets = [xm.write_packet(xm.REG_SKEW + 24,
-                                       [int(v) for v in run.rng.integers(0, 32, 4)]),
-                       xm.read_packet(xm.REG_PARAM, 4)]
+            packets = [xm.read_packet(xm.REG_PARAM, 4),
+                       xm.write_packet(xm.REG_SKEW + 24,
+                                       [int(v) for v in run.rng.integers(0, 32, 4)])]
         reset_iteration(run, base, -9 + 3 * iteration, True, False, packets, first_read)
         base += RESET_ITERATION
-
-    # a second core reset swept across the reopening of the port after the first
-    base += 100
-    for gap in range(1, 17, 2):
-        run.reset(base, True, False)
-        second = base + CORE_RESET_CYCLES + gap
-        run.reset(second, True, False)
-        run.send(xm.read_packet(xm.REG_ID, 9), at=second, after_reset=True, named_reset=True)
-        base += RESET_ITERATION
-    final_sector(run, 1, base)
+    base = reset_pairs(run, base + 100, "core")
+    final_sector(run, 1, base + 150)
     return run
 
 
@@ -1093,13 +1120,18 @@ def run_reset_fabric(tile_lags):
     run.idle_until(700)
     run.add_words(1, 0, -0.15, sos=True)
     base = 1800
-    for iteration in range(24):
-        packets = [xm.write_packet(xm.REG_SKEW + 24, [int(v) for v in run.rng.integers(0, 32, 4)]),
-                   xm.read_packet(xm.REG_PARAM, 4)]
+    for iteration in range(RESET_SWEEP):
+        packets = [xm.read_packet(xm.REG_PARAM, 4),
+                   xm.write_packet(xm.REG_SKEW + 24, [int(v) for v in run.rng.integers(0, 32, 4)])]
         reset_iteration(run, base, -9 + 3 * iteration, False, True, packets)
         base += RESET_ITERATION
+    base = reset_pairs(run, base + 100, "fabric")
     run.idle_until(base + 300)
     _, end = run.add_words(1, eos=True)
+
+    # The port is shut while the sector's record is finished, so the record
+    # waits in the solver until the port reopens.
+    run.reset(end + RECORD_HOLD, False, True, holds_record=True)
     run.idle(1100)
     run.send_all([xm.status_packet(), xm.read_packet(xm.REG_VALID, 1)], at=end + CLEAR)
     return run
@@ -1110,16 +1142,16 @@ def run_reset_both(tile_lags):
     run.setup([0, 1, 2, 3], commit=False)
     run.send_all(random_config(run), at=0)
     base = 1800
-    for iteration in range(12):
-        offset = int(run.rng.integers(-12, 150))
-        reset_iteration(run, base, offset, True, True, cut_traffic(run, int(run.rng.integers(1, 4))))
-        base += RESET_ITERATION + 200
+    for iteration in range(RESET_SWEEP):
+        reset_iteration(run, base, -9 + 3 * iteration, True, True, cut_traffic(run))
+        base += RESET_ITERATION
+    base = reset_pairs(run, base + 100, "both")
 
     # a sector cut by a reset leaves its end marker as an orphan
     run.idle_until(base + 300)
     run.add_words(1, 2, 0.0, sos=True)
     base += 600
-    reset_iteration(run, base, 0, True, True, cut_traffic(run, 2))
+    reset_iteration(run, base, 0, True, True, cut_traffic(run))
     run.idle_until(base + CLEAR)
     run.add_words(1, eos=True)
     final_sector(run, 2, base + 1100)

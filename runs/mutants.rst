@@ -16,7 +16,7 @@ better test was possible it was added (sequence numbers of 8 and more in
      - why no bench run catches it
    * - top
      - ``xte_banks.v:201``, reset of ``tpl_valid`` removed
-     - A core reset during a template read (``reset_core`` cuts twelve of them) then
+     - A core reset during a template read (``reset_core`` cuts fourteen of them) then
        only causes one extra read into the read-data register, whose value no
        later access uses before a fresh read. Not observable at the ports.
    * - top

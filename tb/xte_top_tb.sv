@@ -11,18 +11,30 @@ localparam int MAX_ALTERNATES = 256;
 localparam int MAX_ENDS       = 4096;
 localparam int HISTORY        = 64;
 localparam int LATENCY_SCAN   = 21;
-localparam int CUT_SPAN       = 12;       // fab cycles swept across a cut transfer
+localparam int RESET_DEPTH    = 4;        // synchronizer and tree of each reset
+localparam int CORE_RESET_MIN = 16;
+localparam int FAB_RESET_MIN  = 8;
+localparam int CUT_SPAN       = 12;       // fab cycles swept from a cut response's header
+localparam int CUT_SPAN_IN    = 14;       // and from a cut request's, until its response shows
 localparam int CUT_STALL      = 6;        // longer than a minimum core reset
 localparam int CUT_TIMEOUT    = 400;
 localparam int CUT_REACH      = 64;       // core cycles a cut group may start after its reset
 localparam int CLOSED_MIN     = 4;        // two synchronizer crossings of parked
+localparam int CLOSE_IN       = 5;        // fab edge after close_req from which no header is taken
+localparam int CLOSE_OUT      = 6;        // and none appears on pkt_out
+localparam int REOPEN_MIN     = 3;        // fab edges after the core's reset ends
+localparam int PAIR_SPAN      = 12;       // fab cycles swept after the release of the reset before
+localparam int PAIR_REACH     = 40;       // fab cycles after a release that count as the handshake
 localparam int DRAIN_CYCLES   = 8000;
+localparam int QUIET_CYCLES   = 600;      // core cycles after the last marker
+localparam int QUIET_FAB      = 64;
 localparam int ESTIMATE_LIMIT = 4000;
 localparam int REPORT_LIMIT   = 40;
 
 localparam logic [31:0] ID_VALUE     = 32'h5854_4501;
 localparam logic [31:0] PROBE_HEADER = 32'h2200_0000;   // READ of ID and PARAM
 
+localparam logic [3:0] OP_WRITE  = 4'h1;
 localparam logic [3:0] OP_READ   = 4'h2;
 localparam logic [3:0] OP_STATUS = 4'h3;
 
@@ -122,6 +134,13 @@ int          latency_hits [0:LATENCY_SCAN-1];
 int          latency_misses [0:LATENCY_SCAN-1];
 realtime     end_time [0:MAX_ENDS-1];
 int          end_count = 0;
+int          last_marker = -1;          // last sample word with a marker
+int          last_marker_edge = 0;
+bit          core_logic_reset = 1'b1;   // the core's reset as its logic sees it
+realtime     core_close_time = 0.0;
+realtime     core_open_time = 0.0;
+int          core_releases = 0;
+int          first_words = 0;
 
 // FAB SIDE STATE
 int          fab_edge = 0;
@@ -138,6 +157,7 @@ bit          probe_pending = 1'b1;
 int          response_index = 0;
 int          record_index = 0;
 int          responses_uncompared = 0;
+int          responses_due = 0;         // words of compared responses requested so far
 int          worst_estimate_latency = -1;
 
 // RESET AND CUT STATE
@@ -161,6 +181,18 @@ int          closed_checks = 0;
 int          kind_count [0:2];
 int          incoming_offsets [0:2];
 int          outgoing_offsets [0:2];
+bit          close_window = 1'b1;       // the port must stay shut for the core's reset
+int          close_edges = CLOSE_OUT;
+int          reopen_edges = 0;
+bit          reopen_watch = 1'b0;
+int          release_edge = 0;
+int          releases = 0;
+int          first_cycle_headers = 0;
+int          first_cycle_waiting = 0;
+longint      handshake_offsets [0:2];
+int          handshake_resets [0:2];
+int          pair_count [0:2];
+int          cut_count [0:2];
 
 // REPORTING
 // Each mismatch is printed and counted, and a single $error ends a failing
@@ -251,6 +283,9 @@ task automatic load_vectors();
     $readmemh({folder, "samples.hex"}, samples);
     check_entries({folder, "samples.hex"}, sample_count, samples[sample_count - 1][64],
                   !samples[sample_count][64]);
+    for (int index = 0; index < sample_count; index++)
+        if (samples[index][49:48] != 2'b00)
+            last_marker = index;
 
     entries = request_total - 1;
     $readmemh({folder, "requests.hex"}, requests);
@@ -309,31 +344,38 @@ task automatic drive_sample(input int index);
     smp_in_ctx <= entry[54:50];
 endtask
 
-// The reset reaches the input register after about four cycles. A word taken
-// well inside a reset must come out as zeros, a word with no reset anywhere on
-// its way must come out unchanged, and around the reset edges either is legal.
+// The core's logic sees its reset RESET_DEPTH cycles after the pin, and its
+// input register takes zeros then. The data registers behind it are not
+// reset, so the data of every word must come out exactly. The markers are
+// cleared by a reset in any register on their way: the input and feeder
+// registers and the output register at RESET_DEPTH, the tiles one later.
 task automatic check_east_port(input logic [54:0] word_out);
     int source;
     logic [54:0] expected;
-    bit must_match;
-    bit must_zero;
+    bit taken_in_reset;
+    bit path_clear;
 
     source = core_edge - LATENCY;
-    if (source < 8)
+    if (source < 2 * RESET_DEPTH)
         return;
-    expected = input_history[source % HISTORY];
-    must_match = core_high_run >= LATENCY + 7;
-    must_zero = !core_reset_history[(source - 5) % HISTORY]
-        && !core_reset_history[(source - 4) % HISTORY]
-        && !core_reset_history[(source - 3) % HISTORY];
-    if (must_match && word_out !== expected)
-        mismatch($sformatf("east port %014h, expected the west word of %0d cycles before, %014h",
-                           word_out, LATENCY, expected));
-    else if (must_zero && word_out !== '0)
-        mismatch($sformatf("east port %014h during core reset, expected zeros", word_out));
-    else if (word_out !== expected && word_out !== '0)
-        mismatch($sformatf("east port %014h near a core reset, expected %014h or zeros",
-                           word_out, expected));
+    taken_in_reset = !core_reset_history[(source - RESET_DEPTH) % HISTORY];
+    expected = taken_in_reset ? '0 : input_history[source % HISTORY];
+    path_clear = core_reset_history[(core_edge - RESET_DEPTH - 1) % HISTORY];
+    for (int edge_index = source - RESET_DEPTH; edge_index <= source + RESET_DEPTH; edge_index++)
+        path_clear &= core_reset_history[edge_index % HISTORY];
+    if (!path_clear)
+        expected[49:48] = 2'b00;
+
+    if ({word_out[54:50], word_out[47:0]} !== {expected[54:50], expected[47:0]})
+        mismatch($sformatf("east port %014h, expected %014h, the west word of %0d cycles before%s",
+                           word_out, expected, LATENCY, taken_in_reset ? " taken in reset" : ""));
+    if (word_out[49:48] !== expected[49:48])
+        mismatch($sformatf("east port markers %02b, expected %02b", word_out[49:48],
+                           expected[49:48]));
+
+    // first word after a reset
+    if (!taken_in_reset && !core_reset_history[(source - RESET_DEPTH - 1) % HISTORY])
+        first_words++;
 endtask
 
 task automatic scan_sample_latency(input logic [54:0] word_out);
@@ -350,6 +392,7 @@ endtask
 always @(posedge core_clk) begin
     logic [54:0] word_in;
     logic [54:0] word_out;
+    bit logic_reset;
 
     word_in = {smp_in_ctx, smp_in_eos, smp_in_sos, smp_in_b, smp_in_a};
     word_out = {smp_out_ctx, smp_out_eos, smp_out_sos, smp_out_b, smp_out_a};
@@ -359,8 +402,26 @@ always @(posedge core_clk) begin
         core_high_run++;
     else
         core_high_run = 0;
+    if (core_high_run == 1)
+        core_releases++;
     check_east_port(word_out);
     scan_sample_latency(word_out);
+
+    // The logic's reset in this cycle, which sets close_req at this edge
+    if (core_edge >= RESET_DEPTH) begin
+        logic_reset = !core_reset_history[(core_edge - RESET_DEPTH) % HISTORY];
+        if (logic_reset && !core_logic_reset) begin
+            core_close_time = $realtime;
+            if (!close_window)
+                close_edges = 0;
+            close_window = 1'b1;
+        end
+        if (!logic_reset && core_logic_reset) begin
+            core_open_time = $realtime;
+            reopen_edges = 0;
+        end
+        core_logic_reset = logic_reset;
+    end
     core_edge++;
 
     if (samples_running) begin
@@ -370,6 +431,8 @@ always @(posedge core_clk) begin
             end_time[end_count] = $realtime + core_period;
             end_count++;
         end
+        if (sample_now == last_marker)
+            last_marker_edge = core_edge;
     end
 end
 
@@ -536,11 +599,66 @@ out_held: assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
     pkt_out_valid && !pkt_out_ready |=> pkt_out_valid && $stable(pkt_out_data) && $stable(pkt_out_last))
     else mismatch("pkt_out word withdrawn or changed before it was taken");
 
-// The fabric side must hold the port shut once its own reset has arrived.
+// No transfer completes while the fabric's logic is in reset, which it sees
+// RESET_DEPTH cycles after the pin.
 task automatic check_port_closed();
-    if (fab_reset_history[6:1] == 6'b0 && (pkt_in_ready || pkt_out_valid))
-        mismatch($sformatf("pkt_in_ready %0b, pkt_out_valid %0b during fab_rst_n", pkt_in_ready,
-                           pkt_out_valid));
+    if (!fab_reset_history[RESET_DEPTH] && (pkt_in_ready !== 1'b0 || pkt_out_valid !== 1'b0))
+        mismatch($sformatf("pkt_in_ready %0b, pkt_out_valid %0b while the fabric is in reset",
+                           pkt_in_ready, pkt_out_valid));
+endtask
+
+// While the core's logic is in reset, the fabric may finish the packets it
+// has started but must start none. It learns of the reset through close_req,
+// which passes two synchronizer edges, and acts at the third, so a header
+// may still be taken at that edge and appear on pkt_out at the fourth. The
+// limits allow one edge more. The port stays shut until REOPEN_MIN fab edges
+// after the core's logic has left reset, because the cleared close_req
+// crosses the same way.
+task automatic check_core_closed();
+    bit header_in;
+    bit header_out;
+
+    if (!close_window)
+        return;
+    if ($realtime > core_close_time)
+        close_edges++;
+    if (!core_logic_reset && $realtime > core_open_time)
+        reopen_edges++;
+    if (!core_logic_reset && reopen_edges > REOPEN_MIN) begin
+        close_window = 1'b0;
+        return;
+    end
+    if (fab_edge < RESET_DEPTH || !fab_reset_history[RESET_DEPTH])
+        return;
+    header_in = pkt_in_valid && pkt_in_ready && request_index == packet_start;
+    header_out = pkt_out_valid && out_position == 0 && !out_header_seen;
+    if (header_in && close_edges >= CLOSE_IN)
+        mismatch($sformatf("header %08x taken %0d fab cycles into a core reset",
+                           request_entry(request_index)[31:0], close_edges));
+    if (header_out && close_edges >= CLOSE_OUT)
+        mismatch($sformatf("packet %08x started on pkt_out %0d fab cycles into a core reset",
+                           pkt_out_data, close_edges));
+endtask
+
+// After every release the first cycle with pkt_in_ready at 1 between packets
+// must take a header, if the bench has one to offer.
+task automatic watch_first_cycle();
+    logic [63:0] entry;
+
+    if (!reopen_watch || !fab_reset_history[RESET_DEPTH] || pkt_in_ready !== 1'b1
+        || request_index != packet_start)
+        return;
+    reopen_watch = 1'b0;
+    if (pkt_in_valid) begin
+        first_cycle_headers++;
+        first_cycle_waiting++;
+    end else if (request_index < request_total) begin
+        entry = request_entry(request_index);
+        if (entry[34] && after_reset_served(entry)) begin
+            first_cycle_waiting++;
+            mismatch($sformatf("header %08x not offered in the first cycle of pkt_in_ready", entry[31:0]));
+        end
+    end
 endtask
 
 // A core reset closes the port through the handshake, so pkt_in_ready must
@@ -610,6 +728,15 @@ task automatic drive_out_ready();
 endtask
 
 // PACKET INPUT
+function automatic int response_words(input logic [31:0] header, input int data_words);
+    case (header[31:28])
+        OP_READ: return header[27:24] != 4'h0 && data_words == 0 ? int'(header[27:24]) + 1 : 1;
+        OP_STATUS: return data_words == 0 ? 5 : 1;
+        OP_WRITE: return header[27:24] != 4'h0 && data_words == int'(header[27:24]) ? 0 : 1;
+        default: return 1;
+    endcase
+endfunction
+
 // A packet marked "after reset" belongs to the reset whose cut group it
 // follows, or to the reset named by its cycle field when that is set.
 function automatic bit after_reset_served(input logic [63:0] entry);
@@ -646,6 +773,9 @@ task automatic drive_request();
         end
         if (entry[33] && cut_stage == 3 && request_index == packet_start + 1 && !entry[32])
             pause_left = CUT_STALL;
+        if (entry[32] && request_index > 0 && !entry[33])
+            responses_due += response_words(request_entry(packet_start)[31:0],
+                                            request_index - packet_start);
         request_index++;
         if (entry[32])
             packet_start = request_index;
@@ -697,6 +827,8 @@ endtask
 always @(posedge fab_clk) begin
     fab_reset_history = {fab_reset_history[6:0], fab_rst_n};
     check_port_closed();
+    check_core_closed();
+    watch_first_cycle();
     watch_port_closing();
     collect_output();
     update_cut_stage();
@@ -728,14 +860,14 @@ endfunction
 // The cut group of a reset is the run of may-be-cut packets that the
 // generator placed next to the reset's sample cycle.
 task automatic look_ahead_cut(input int cycle, output bit has_cut, output bit has_read,
-                              output bit read_first, output int earliest);
+                              output int earliest, output int first_index);
     int index;
     logic [63:0] entry;
 
     has_cut = 1'b0;
     has_read = 1'b0;
-    read_first = 1'b0;
     earliest = 0;
+    first_index = packet_start;
     index = packet_start;
     while (index < request_total && !request_entry(index)[33]) begin
         entry = request_entry(index);
@@ -748,12 +880,11 @@ task automatic look_ahead_cut(input int cycle, output bit has_cut, output bit ha
     if (index >= request_total || int'(request_entry(index)[63:40]) > cycle + CUT_REACH)
         return;
     earliest = int'(request_entry(index)[63:40]);
+    first_index = index;
     while (index < request_total && request_entry(index)[33]) begin
         entry = request_entry(index);
-        if (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS) begin
-            read_first = !has_cut;
+        if (entry[31:28] == OP_READ || entry[31:28] == OP_STATUS)
             has_read = 1'b1;
-        end
         has_cut = 1'b1;
         while (index < request_total && !request_entry(index)[32])
             index++;
@@ -761,18 +892,43 @@ task automatic look_ahead_cut(input int cycle, output bit has_cut, output bit ha
     end
 endtask
 
+// Compared traffic ahead of a reset must have left the port before the reset
+// is applied. Otherwise a response waiting behind a stalled packet is lost or
+// not, depending on the cycle in which close_req reaches the fabric.
+task automatic wait_for_responses(input int index, input int first_index);
+    int waited;
+
+    waited = 0;
+    while ((request_index < first_index || response_index < responses_due) && waited < CUT_TIMEOUT) begin
+        @(negedge fab_clk);
+        waited++;
+    end
+    if (waited >= CUT_TIMEOUT)
+        mismatch($sformatf("reset %0d: %0d of %0d compared response words received after %0d fab cycles",
+                           index, response_index, responses_due, waited));
+endtask
+
+// Every reset pin changes at an odd picosecond and every clock edge falls on
+// an even one, so a reset never meets an edge and the bench knows the cycle
+// in which each domain samples it.
+task automatic odd_delay(input int limit_ps);
+    #(real'(2 * (next_random() % (limit_ps / 2)) + 1) / 1000.0);
+endtask
+
 // Cut groups are aligned to the transfer they cut, alternately an incoming
 // packet (from its header offer) and an outgoing one (from its header), and
-// the reset is asserted a swept number of fab cycles later.
+// the reset is asserted a swept number of fab cycles later. Incoming offsets
+// reach further, up to the cycle in which the cut READ's response shows.
 task automatic apply_resets();
     logic [63:0] entry;
     int kind;
     int offset;
     int waited;
     int earliest;
+    int first_index;
+    int since_release;
     bit has_cut;
     bit has_read;
-    bit read_first;
     bit outgoing;
     string names [0:2];
 
@@ -782,20 +938,36 @@ task automatic apply_resets();
     for (int index = 0; index < reset_count; index++) begin
         entry = resets[index][63:0];
         kind = entry[33] ? (entry[32] ? 2 : 1) : 0;
-        if ((entry[32] && entry[47:40] < 8'd16) || (entry[33] && entry[55:48] < 8'd8))
+        if ((entry[32] && entry[47:40] < 8'(CORE_RESET_MIN))
+            || (entry[33] && entry[55:48] < 8'(FAB_RESET_MIN)))
             mismatch($sformatf("reset %0d is shorter than the specified minimum", index));
 
         while (sample_now < int'(entry[23:0]))
             @(negedge core_clk);
-        look_ahead_cut(int'(entry[23:0]), has_cut, has_read, read_first, earliest);
+        look_ahead_cut(int'(entry[23:0]), has_cut, has_read, earliest, first_index);
         while (sample_now < earliest)
             @(negedge core_clk);
+        wait_for_responses(index, first_index);
         group_reset = index;
 
+        // a reset that follows the release of the one before by a swept number of fab cycles
+        if (entry[34]) begin
+            while (fab_edge < release_edge + pair_count[kind] % PAIR_SPAN)
+                @(negedge fab_clk);
+            pair_count[kind]++;
+        end
+
         offset = -1;
+        waited = 0;
         if (has_cut) begin
-            outgoing = has_read && (read_first || kind_count[kind] % 2 == 1);
-            offset = (kind_count[kind] / (has_read && !read_first ? 2 : 1)) % CUT_SPAN;
+            if (has_read && cut_count[kind] < 2 * CUT_SPAN) begin
+                outgoing = cut_count[kind] % 2 == 1;
+                offset = cut_count[kind] / 2;
+            end else begin
+                outgoing = 1'b0;
+                offset = (cut_count[kind] - (has_read ? CUT_SPAN : 0)) % CUT_SPAN_IN;
+            end
+            cut_count[kind]++;
             cut_outgoing = outgoing;
             cut_read_offered = 1'b0;
             cut_read_taken = 1'b0;
@@ -813,17 +985,25 @@ task automatic apply_resets();
             end
             while (fab_edge <= cut_start + offset)
                 @(negedge fab_clk);
-            #(fab_period * real'(next_random() % 1000) / 2000.0);
             if (outgoing)
                 outgoing_offsets[kind] |= 1 << offset;
             else
                 incoming_offsets[kind] |= 1 << offset;
         end
+        odd_delay(has_cut || entry[34] ? 1200 : 440);
         kind_count[kind]++;
 
-        $display("%s reset %0d: %s at sample cycle %0d, %s cut cycle %0d, %s", now_text(), index,
-                 names[kind], sample_now, !has_cut ? "no" : outgoing ? "outgoing" : "incoming",
-                 offset, transfer_state());
+        // a reset inside the handshake of the one before
+        since_release = fab_edge - release_edge;
+        if (index > 0 && reopen_watch && since_release < PAIR_REACH) begin
+            handshake_offsets[kind] |= longint'(1) << since_release;
+            handshake_resets[kind]++;
+        end
+
+        $display("%s reset %0d: %s at sample cycle %0d, %s cut cycle %0d (transfer seen after %0d), %s, %0d fab cycles after the last release%s",
+                 now_text(), index, names[kind], sample_now,
+                 !has_cut ? "no" : outgoing ? "outgoing" : "incoming", offset, waited, transfer_state(),
+                 since_release, reopen_watch ? " (port not yet open)" : "");
         if (entry[32]) begin
             core_rst_n = 1'b0;
             close_pending = 1'b1;
@@ -847,11 +1027,18 @@ task automatic apply_resets();
                 fab_rst_n = 1'b1;
             end
         join
+        note_release();
         resets_done++;
         cut_reset_released = 1'b1;
         close_released = 1'b1;
     end
     resets_finished = 1'b1;
+endtask
+
+task automatic note_release();
+    releases++;
+    release_edge = fab_edge;
+    reopen_watch = 1'b1;
 endtask
 
 // RUN
@@ -882,17 +1069,28 @@ task automatic final_checks();
     if (reset_count > 0)
         for (int kind = 0; kind < 3; kind++)
             if (kind_count[kind] > 0)
-                $display("%0d resets of kind %0d, cut cycles hit: incoming %03x, outgoing %03x",
+                $display("%0d resets of kind %0d, cut cycles hit: incoming %04x, outgoing %04x",
                          kind_count[kind], kind, incoming_offsets[kind], outgoing_offsets[kind]);
+    for (int kind = 0; kind < 3; kind++)
+        if (handshake_resets[kind] > 0)
+            $display("%0d resets of kind %0d inside the handshake of the one before, fab cycles after its release hit: %010x",
+                     handshake_resets[kind], kind, handshake_offsets[kind]);
     if (closed_checks > 0)
         $display("port closing checked after %0d core resets, pkt_in_ready 0 for at least %0d fab cycles",
                  closed_checks, closed_shortest);
+    if (first_words != core_releases)
+        mismatch($sformatf("%0d first sample words after %0d core reset releases", first_words,
+                           core_releases));
+    $display("first sample word after each of %0d core resets checked; of %0d releases, %0d had a header waiting and %0d took it in the first pkt_in_ready cycle",
+             core_releases, releases, first_cycle_waiting, first_cycle_headers);
     if (responses_uncompared > 0)
         $display("%0d responses to cut requests checked by form only", responses_uncompared);
     $display("run %s: %0d samples, %0d request words, %0d records, %0d response words",
              test_name, sample_count, request_total - 1, record_index, response_index);
 
     if (measure_latency) begin
+        if (record_index != end_count)
+            mismatch($sformatf("%0d estimate records for %0d sector ends", record_index, end_count));
         if (worst_estimate_latency < 0)
             mismatch("no estimate latency measured");
         else if (worst_estimate_latency > ESTIMATE_LIMIT)
@@ -906,6 +1104,7 @@ endtask
 initial begin
     int seed;
     int drain_start;
+    int quiet_start;
     real watchdog_ns;
 
     foreach (latency_hits[i]) begin
@@ -920,6 +1119,10 @@ initial begin
         kind_count[i] = 0;
         incoming_offsets[i] = 0;
         outgoing_offsets[i] = 0;
+        handshake_offsets[i] = 0;
+        handshake_resets[i] = 0;
+        pair_count[i] = 0;
+        cut_count[i] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -960,11 +1163,23 @@ initial begin
     join_none
 
     // POWER-ON RESET
-    repeat (40)
-        @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    fab_rst_n = 1'b1;
+    // Both resets last their minimum length from whatever state the registers
+    // start in.
+    fork
+        begin
+            repeat (CORE_RESET_MIN)
+                @(posedge core_clk);
+            @(negedge core_clk);
+            core_rst_n = 1'b1;
+        end
+        begin
+            repeat (FAB_RESET_MIN)
+                @(posedge fab_clk);
+            @(negedge fab_clk);
+            fab_rst_n = 1'b1;
+        end
+    join
+    note_release();
     repeat (19)
         @(posedge core_clk);
     @(negedge core_clk);
@@ -974,12 +1189,19 @@ initial begin
     fork
         apply_resets();
     join_none
-    while (sample_now < sample_count)
+    // The sample words after the last marker only pass through, so the run
+    // does not wait for all of them once every expected packet is in.
+    while (sample_now < sample_count && !(sample_now > last_marker && run_complete()))
         @(negedge core_clk);
     drain_start = core_edge;
     while (!run_complete() && core_edge - drain_start < DRAIN_CYCLES)
         @(negedge core_clk);
-    repeat (200)
+
+    // Quiet time for a packet that should not come. A record needs an end
+    // marker and leaves within QUIET_CYCLES of it, a response follows its
+    // request within QUIET_FAB fab cycles.
+    quiet_start = fab_edge;
+    while (core_edge < last_marker_edge + QUIET_CYCLES || fab_edge < quiet_start + QUIET_FAB)
         @(negedge fab_clk);
 
     final_checks();

@@ -129,6 +129,12 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] grt_setup.tcl]
 global_route -start_incremental
+
+# Repair here sees the extracted wires, so the flow's margins against the
+# global-route estimate give way to 5 ps each, which covers the new routes of
+# the changed nets.
+set ::env(SETUP_SLACK_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_design_helper
 repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
 repair_timing_helper -hold
