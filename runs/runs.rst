@@ -151,3 +151,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      -
      - 37,413 cells after the tree
      - r08_rebuild.rst
+   * - R09
+     - top
+     - d9a8a68 (RTL), flow 27f45a6
+     - GDS, sign-off (detailed route at 11 threads)
+     - met (sign-off)
+     - 0 (sign-off)
+     - -6.3 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 40,731 own cells
+     - r09_top_third_route.rst

@@ -8,7 +8,7 @@ the sector statistics per head/zone context in four SRAM banks, and sends one
 offset estimate per reader per sector over a 32-bit packet port. It is built for
 ASAP7 at 1.125 GHz.
 
-![top after routing (R06), tiles along the south edge, SRAM strip along the north](runs/pictures/xte_top_r06_routed.png)
+![top after routing (R09), tiles along the south edge, SRAM strip along the north](runs/pictures/xte_top_r09_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and packets in [doc/interface.rst](doc/interface.rst), and the
@@ -19,14 +19,16 @@ The run records are in [runs/](runs/).
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile rebuilt from an empty build folder with its inputs timed for hold
-from 25 ps (run R08, RTL d9a8a68). The best routed top is still that of run R06
-(RTL d9a8a68, flow 0a2ff14), whose full sign-off run passes 26 checks, DRC,
-LVS, IR drop, equivalence, crossings and the bench among them. It misses setup
-at SS by 27.6 ps on 31 endpoints, hold at FF by 7.1 ps on 16 endpoints, and
-the clock slew limit on 37 register clock pins, all listed in signoff/pending,
-so the design as a whole is **not signed off**. Only a `SIGNOFF PASS` from
-`signoff run` on both levels signs it off. The top's next run (R09, with the
-changes of the R08 record) was being routed when this was written.
+from 25 ps (run R08, RTL d9a8a68, flow 27f45a6). The best routed top is that of
+run R09 (RTL d9a8a68, flow 27f45a6), routed clean with its GDS. Its full
+sign-off run, on the route's own database, passes 26 checks, setup at SS in
+both modes among them for the first time, with DRC, LVS, IR drop, equivalence,
+crossings, the bench and gate-level simulation. It misses hold at FF by 6.3 ps
+on 29 endpoints, slew and capacitance on one pin each, and the clock slew
+limit on one register clock pin, all listed in signoff/pending, so the design
+as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff run` on
+both levels signs it off. The ECO stage of `make signoff` (`make top-eco`) was
+running on the R09 database when this was written.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -40,21 +42,22 @@ Closed:
   passes every check (R08, and R04 before it), including equivalence, DRC, IR
   drop and power. The slice check passes after detailed placement and after
   routing (R08).
-- Top: GDS and a full sign-off run (R06) in which every check but slack and
-  clocks passes, including DRC on the whole die, LVS by connectivity, IR
-  drop, power, slew and capacitance, crossings, equivalence with the
-  synthesized netlist and with the RTL, the bench and gate-level simulation.
-- Top hand-off views from the routed database (`make top-views`): LEF,
-  Liberty at SS, TT and FF, each written in a session of its own, netlist,
-  SPEF, GDS and one resolved SDC per mode (R06).
+- Top: GDS and a full sign-off run on the routed database (R09) in which
+  every check but slack, clocks and electrical passes, including setup at SS,
+  DRC on the whole die, LVS by connectivity, IR drop, power, crossings,
+  equivalence with the synthesized netlist and with the RTL, the bench and
+  gate-level simulation.
+- Top hand-off views were written from the routed database of R06 (`make
+  top-views`); for R09 they wait for its ECO stage.
 - The bench passes all runs at both levels through `signoff run --only
   lock,design,bench,coverage,mutants`, which CI runs; coverage and the mutant
   bars are met.
 - All sixteen unit tests pass, and the model's self-checks pass.
 - The placed tile meets every floorplan and scan target of `make tile-check`,
-  and the top every target of `make top-check` at placement and routed (R06).
+  and the top every target of the top floorplan check at placement and routed
+  (R09).
 - The scan shift simulation through every chain and the four-state
-  simulation pass on the routed netlists of both levels (R06 for the top).
+  simulation pass on the routed netlists of both levels (R08 tile, R09 top).
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (10),
   scan shift (12) and four-state (3).
@@ -62,28 +65,34 @@ Closed:
 
 Open:
 
-- The top's sign-off misses (R06): setup -27.6 ps at SS on 31 endpoints in
-  the solver and averaging, hold -7.1 ps at FF on 16 endpoints, and clock
-  slew up to 97.7 ps against 60 ps on 37 register clock pins, where
-  legalization left leaf buffers of gated solver branches up to 30 um from
-  their registers. The first run of the ECO stage for these (`make top-eco`,
-  which also moves such leaf buffers) made the top far worse (-277.7 ps),
-  because the stage did not bar the platform's weak cells, which it now does
-  (R07). It has not been run again, so R06 is the best routed top.
-- Flat timing of the routed top (R06) fails on the same setup miss, on hold
-  (-7.7 ps at the top, -5.2 ps on paths into tile 0 at FF), and on the
-  clocks of banks 2 and 3, 97 ps ahead of their input registers at SS
-  against at most 82.2 ps. The top's registers now lie 3.6 ps (SS) and
-  18.5 ps (FF) after the tiles' flops, inside the 22.2 ps limit.
-- The top has 39,323 cells after routing (R06). Its own synthesized logic,
-  31,341 cells, stands as its size, measured by unit in the specification.
-  The sign-off size check, which leaves buffers and ties aside, counts 29,140
-  and passes. Of the 5,238 repair buffers after placement, 145 stand in the
-  feeder and output fences, so the fences are not their cause (R08).
+- The top's sign-off misses on the R09 route, before its ECO: hold -6.3 ps at
+  FF on 29 paths from the drain's collection registers to the snapshot's
+  write data register, whose clock branch reads 46.5 ps more on routed wires
+  than on the tree step's estimate; slew and capacitance just over their
+  limits on one pin each; clock slew 68.0 ps against 60 ps on one register
+  clock pin (R06: 37 pins).
+- Flat timing of the R09 route fails on hold at FF (-11.0 ps on paths from
+  the tiles into the top's registers) and on the template SRAM, clocked
+  123.0 ps ahead of its input registers at SS against at most 82.2 ps. The
+  ECO stage adds three delay stages to that SRAM's clock. Hold from the top
+  into the tiles now passes (+12.4 ps at FF, R06: -5.2 ps), as do setup and
+  hold at SS and the offset of the top's registers from the tiles' flops.
+- The routed registers' clock arrivals spread over 169.8 ps at SS, against
+  76.7 ps on the tree step's estimate, because the tree is balanced on clock
+  wires estimated on M5. Holding the clock nets to M5 and above in global
+  routing changed nothing (R09 record).
+- The top has 40,731 cells after routing (R09), 4,061 of them hold buffers.
+  Its own synthesized logic, 31,341 cells, stands as its size, measured by
+  unit in the specification. The sign-off size check, which leaves buffers
+  and ties aside, passes. Of the 5,238 repair buffers after placement, 145
+  stand in the feeder and output fences, so the fences are not their cause
+  (R08).
 - The tile's Liberty views read hold 22 to 69 ps better than flat timing on
-  a chain of tiles, because the timing model keeps the late analysis only.
-  The comparison on the routed top (scripts/views_agreement.sh, part of `make
-  own-checks`) has not yet run.
+  a chain of tiles, because the timing model keeps the late analysis only
+  (scripts/views_agreement.sh, part of `make own-checks`).
+- The bench check takes 20 to 30 s on this machine under load; its eleven
+  runs take about 1 s of it, and the rest is Verilator's build of the design,
+  which the bench cannot shorten.
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
@@ -96,23 +105,23 @@ hold.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R08 (RTL d9a8a68) |
-| core clock, top | the same | +28.7 ps after detailed placement with ideal clocks; routed -27.6 ps setup at SS, -7.1 ps hold at FF (sign-off) | R03d, R06 (RTL d9a8a68, flow 0a2ff14) |
+| core clock, top | the same | routed, before its ECO: setup met at SS, -6.3 ps hold at FF on 29 endpoints (sign-off); flat timing +3.3 ps setup at SS, -11.0 ps hold at FF | R09 (RTL d9a8a68, flow 27f45a6) |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, d9a8a68 |
 | estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, d9a8a68 |
 | tile cells | about 25,000 | 24,680 synthesized, 25,992 routed | R04 |
-| top cells | about 17,000 (sign-off allows 51,000, buffers and ties aside) | 29,140 in the sign-off count; 34,568 placed and 39,323 routed, all cells | R06 |
+| top cells | 31,341 synthesized, the corrected size (sign-off allows 51,000, buffers and ties aside) | 34,046 placed and 40,731 routed, all cells; sign-off size check passes | R09 |
 | tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan, 62.1% routed; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R04 |
-| channels | at most 10 um | 5.02 um, no cells in them | R06 |
-| SLVT share | at most 35% per level | tile 27.8% routed, top 17.3% placed | R04, R06 |
-| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.41%, VSS 0.46%; top VDD 1.29%, VSS 1.14% (sign-off) | R08, R06 |
-| power | | tile 15.39 mW on the workload at TT; top with its tiles 173.2 mW (sign-off) | R08, R06 |
-| clock tree, tile | | insertion 242 ps SS, skew 21.6 ps (sign-off) | R04 |
-| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 3.6 ps (SS) and 18.5 ps (FF) after the tiles' flops; SRAM clocks 47 to 97 ps early at SS; register clock spread 128 ps at SS (flow) | R06 |
-| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R04, R06 |
+| channels | at most 10 um | 5.02 um, no cells in them | R09 |
+| SLVT share | at most 35% per level | tile 27.8% routed (R04), top 16.0% routed | R04, R09 |
+| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.41%, VSS 0.46%; top VDD 1.32%, VSS 1.27% (sign-off) | R08, R09 |
+| power | | tile 15.39 mW on the workload at TT; top with its tiles 174.6 mW (sign-off) | R08, R09 |
+| clock tree, tile | | skew 22.3 ps (sign-off) | R08 |
+| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 1.5 ps before (SS) and 17.2 ps after (FF) the tiles' flops; SRAM clocks 45.6 to 66.8 ps early at SS, the template SRAM 123.0 ps; register clock spread 169.8 ps at SS (routed) | R09 |
+| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R08, R09 |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | `make tile-check-final`, 091de09 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile 29 of 30 and 18 of 20 | d9a8a68 |
-| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: no DRC violation on the whole die, LVS by connectivity (sign-off) | R04, R06 |
+| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: no DRC violation on the whole die, LVS by connectivity (sign-off) | R08, R09 |
 
 ## Tools and test command
 
