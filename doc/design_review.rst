@@ -81,7 +81,7 @@ views and the typical-only SRAM views, so its figures are estimates.
      - medium
      - SRAM clock pins hung about 60 ps early on the register tree.
      - Clock tree step of R06 (SRAM clocks 49 to 67 ps ahead of their input registers at SS, 1,340 hold buffers). Routed top of R06 (2,753 hold buffers in all, not counted by SRAM pin). Sign-off hold at FF and flat timing of the SRAM leads on R06.
-     - Open. The top's sign-off still misses hold at FF (-7.1 ps on 16 endpoints) and setup at SS (-27.6 ps on 31 endpoints), both estimates. Flat timing finds banks 2 and 3 clocked 97 ps ahead at SS against at most 82.2 ps. Both are listed in signoff/pending.
+     - Partly open. After the ECO of R10 the top's sign-off passes setup and hold at every corner (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top (R09), and flat timing holds every SRAM clock lead inside its window. Flat timing still misses hold at FF by 10.4 ps on 8 paths from the tiles into the top's collection registers, listed in signoff/pending.
    * - R11
      - At 5 lags, context 25 aliased onto context 0 and the snapshot held three sectors.
      - medium

@@ -57,8 +57,9 @@ All delays count from the mean clock arrival at the block's port registers.
 Power
 -----
 
-The block expects about 110 mW at the typical corner, 22.5 mW of it in the six
-SRAMs. Bumps must sit over the block's M9 straps at a pitch of 50 um or less
+The block draws 178.4 mW at the typical corner on the activity of the
+testbench's workload run (sign-off power of run R10). Its SRAM part, 22.5 mW,
+is an estimate, because the kit's SRAM views are typical only. Bumps must sit over the block's M9 straps at a pitch of 50 um or less
 over the tile row. The static drop inside the block is held to 2.25% at the top
 level and 0.75% inside each tile, which leaves the SoC's own share of the 3%
 budget untouched only if the bumps are placed as stated.
@@ -82,8 +83,8 @@ the database that sign-off reads: the routed tile, and the routed top after
 its ECO stage (the route's own database where no ECO has run). The views are
 not kept in the repository. They are collected in ``build/views/xte_tile/``
 and ``build/views/xte_top/``, and every file below is looked for once copied.
-The tile's views come from run R08 and the top's from run R09, whose
-views are written once its ECO stage has finished.
+The tile's views come from run R08 and the top's from run R10, the ECO stage
+on the route of R09.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +181,11 @@ keep for what its views do not show, between the earliest output change
 (40 ps) and the input hold budget (25 ps). The setup margin is the quarter of
 the 89 ps crossing gap that is left for wire and derates.
 
-The agreement has not yet been shown on a top, and it is open for R09. On a
+On the routed top of R10 the agreement fails. The views read up to 65.1 ps
+more hold slack than flat timing at SS (mean 21.9 ps) and up to 63.7 ps more
+setup slack (mean 21.4 ps), and at FF they read positive hold where flat
+timing finds -10.4 ps into the top's collection registers. It is listed as
+open. Before the top was routed, on a
 test chain of eight R08 tiles with registers at both ends, no wire between
 them and an ideal clock, ``scripts/views_agreement.sh`` failed, because the
 views read hold up to 69 ps better than flat timing did (func mode, shift

@@ -162,3 +162,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (sign-off)
      - 40,731 own cells
      - r09_top_third_route.rst
+   * - R10
+     - top
+     - d9a8a68 (RTL), flow 27f45a6, ECO margins 24a7f6c, ECO on R09
+     - ECO, GDS, sign-off (detailed route of every net at 10 threads)
+     - +8.5 (sign-off)
+     - 0 (sign-off)
+     - +1.0 (sign-off)
+     - 0
+     - 0 (sign-off); 1,095 router reports
+     - 6,072.3
+     - r10_top_eco.rst

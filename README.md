@@ -19,16 +19,17 @@ The run records are in [runs/](runs/).
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile rebuilt from an empty build folder with its inputs timed for hold
-from 25 ps (run R08, RTL d9a8a68, flow 27f45a6). The best routed top is that of
-run R09 (RTL d9a8a68, flow 27f45a6), routed clean with its GDS. Its full
-sign-off run, on the route's own database, passes 26 checks, setup at SS in
-both modes among them for the first time, with DRC, LVS, IR drop, equivalence,
-crossings, the bench and gate-level simulation. It misses hold at FF by 6.3 ps
-on 29 endpoints, slew and capacitance on one pin each, and the clock slew
-limit on one register clock pin, all listed in signoff/pending, so the design
-as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff run` on
-both levels signs it off. The ECO stage of `make signoff` (`make top-eco`) was
-running on the R09 database when this was written.
+from 25 ps (run R08, RTL d9a8a68, flow 27f45a6, recorded at 24a7f6c). The top
+was routed a third time (R09) and its ECO stage, now part of `make signoff`,
+ran on that route (R10). On the ECO's database, `signoff run
+signoff/xte_top.toml` passes every check but one: setup and hold at every
+corner in both modes, slew and capacitance, DRC on the whole die, LVS, IR
+drop, equivalence, crossings, the bench and gate-level simulation. The clock
+slew limit is missed on one register clock pin (67.5 ps against 60 ps at TT),
+and the project's flat timing misses hold at FF by 10.4 ps on 8 paths from
+the tiles into the top's registers. Both are listed in signoff/pending, so the
+design as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff
+run` on both levels signs it off.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -42,22 +43,23 @@ Closed:
   passes every check (R08, and R04 before it), including equivalence, DRC, IR
   drop and power. The slice check passes after detailed placement and after
   routing (R08).
-- Top: GDS and a full sign-off run on the routed database (R09) in which
-  every check but slack, clocks and electrical passes, including setup at SS,
-  DRC on the whole die, LVS by connectivity, IR drop, power, crossings,
-  equivalence with the synthesized netlist and with the RTL, the bench and
-  gate-level simulation.
-- Top hand-off views were written from the routed database of R06 (`make
-  top-views`); for R09 they wait for its ECO stage.
+- Top: GDS, ECO stage and a full sign-off run on the ECO's database (R10)
+  in which every check but clocks passes, including setup and hold, DRC on
+  the whole die, LVS by connectivity, IR drop, power, crossings, equivalence
+  with the synthesized netlist and with the RTL, the bench and gate-level
+  simulation.
+- Hand-off views of both levels (`make views`): GDS, LEF with supply pins,
+  Liberty at SS, TT and FF each in a session of its own, routed and LVS
+  netlists, SPEF per corner and one resolved SDC per mode (R08 tile, R10 top).
 - The bench passes all runs at both levels through `signoff run --only
   lock,design,bench,coverage,mutants`, which CI runs; coverage and the mutant
   bars are met.
 - All sixteen unit tests pass, and the model's self-checks pass.
 - The placed tile meets every floorplan and scan target of `make tile-check`,
-  and the top every target of the top floorplan check at placement and routed
-  (R09).
+  and the top every target of the top floorplan check at placement, routed
+  and after its ECO (R09, R10).
 - The scan shift simulation through every chain and the four-state
-  simulation pass on the routed netlists of both levels (R08 tile, R09 top).
+  simulation pass on the routed netlists of both levels (R08 tile, R10 top).
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (10),
   scan shift (12) and four-state (3).
@@ -65,34 +67,32 @@ Closed:
 
 Open:
 
-- The top's sign-off misses on the R09 route, before its ECO: hold -6.3 ps at
-  FF on 29 paths from the drain's collection registers to the snapshot's
-  write data register, whose clock branch reads 46.5 ps more on routed wires
-  than on the tree step's estimate; slew and capacitance just over their
-  limits on one pin each; clock slew 68.0 ps against 60 ps on one register
-  clock pin (R06: 37 pins).
-- Flat timing of the R09 route fails on hold at FF (-11.0 ps on paths from
-  the tiles into the top's registers) and on the template SRAM, clocked
-  123.0 ps ahead of its input registers at SS against at most 82.2 ps. The
-  ECO stage adds three delay stages to that SRAM's clock. Hold from the top
-  into the tiles now passes (+12.4 ps at FF, R06: -5.2 ps), as do setup and
-  hold at SS and the offset of the top's registers from the tiles' flops.
+- Clock slew at TT: one register clock pin, `u_average.pair_select[7].copy`,
+  at 67.5 ps against 60 ps (R10; R06 had 37 such pins).
+- Flat timing of the R10 database fails on hold at FF, -10.4 ps on 8 paths
+  from the drain registers of tiles 4 and 5 into the collection registers
+  above them. The top's flow and sign-off time these paths through the
+  tile's Liberty views, which read hold 14 ps better than flat timing on
+  average at FF and up to 65 ps at SS (scripts/views_agreement.sh fails), so
+  the ECO's repair did not see them. Every SRAM clock lead, the offset of the
+  top's registers from the tiles' flops and hold into the tiles now pass.
 - The routed registers' clock arrivals spread over 169.8 ps at SS, against
   76.7 ps on the tree step's estimate, because the tree is balanced on clock
-  wires estimated on M5. Holding the clock nets to M5 and above in global
-  routing changed nothing (R09 record).
+  wires estimated on M5 (R09).
+- The ECO's detailed route stopped on a pin without access point and then
+  routed every signal net again, which took 100 minutes and left 1,095 router
+  reports, mostly the clock nets' double-spacing rule (sign-off's DRC passes).
 - The top has 40,731 cells after routing (R09), 4,061 of them hold buffers.
   Its own synthesized logic, 31,341 cells, stands as its size, measured by
   unit in the specification. The sign-off size check, which leaves buffers
   and ties aside, passes. Of the 5,238 repair buffers after placement, 145
   stand in the feeder and output fences, so the fences are not their cause
   (R08).
-- The tile's Liberty views read hold 22 to 69 ps better than flat timing on
-  a chain of tiles, because the timing model keeps the late analysis only
-  (scripts/views_agreement.sh, part of `make own-checks`).
-- The bench check takes 20 to 30 s on this machine under load; its eleven
+- The bench check takes 20 to 30 s on this machine under load. Its eleven
   runs take about 1 s of it, and the rest is Verilator's build of the design,
   which the bench cannot shorten.
+- Release 1.0 is not made, since the design is not signed off and fewer than
+  three closure attempts have been made on the remaining misses.
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
@@ -105,7 +105,7 @@ hold.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R08 (RTL d9a8a68) |
-| core clock, top | the same | routed, before its ECO: setup met at SS, -6.3 ps hold at FF on 29 endpoints (sign-off); flat timing +3.3 ps setup at SS, -11.0 ps hold at FF | R09 (RTL d9a8a68, flow 27f45a6) |
+| core clock, top | the same | +8.5 ps setup at SS, +1.0 ps hold at FF (sign-off, after the ECO); flat timing +8.5 ps setup at SS, -10.4 ps hold at FF on 8 endpoints | R10 (RTL d9a8a68, flow 27f45a6, ECO margins 24a7f6c) |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, d9a8a68 |
 | estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, d9a8a68 |
 | tile cells | about 25,000 | 24,680 synthesized, 25,992 routed | R04 |
@@ -113,15 +113,15 @@ hold.
 | tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan, 62.1% routed; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R04 |
 | channels | at most 10 um | 5.02 um, no cells in them | R09 |
 | SLVT share | at most 35% per level | tile 27.8% routed (R04), top 16.0% routed | R04, R09 |
-| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.41%, VSS 0.46%; top VDD 1.32%, VSS 1.27% (sign-off) | R08, R09 |
-| power | | tile 15.39 mW on the workload at TT; top with its tiles 174.6 mW (sign-off) | R08, R09 |
+| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.41%, VSS 0.46%; top VDD 1.33%, VSS 1.27% (sign-off) | R08, R10 |
+| power | | tile 15.88 mW on the workload at TT; top with its tiles 178.4 mW (sign-off, SRAM part an estimate) | R08 and R10, recorded with the bench of 24a7f6c |
 | clock tree, tile | | skew 22.3 ps (sign-off) | R08 |
-| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 1.5 ps before (SS) and 17.2 ps after (FF) the tiles' flops; SRAM clocks 45.6 to 66.8 ps early at SS, the template SRAM 123.0 ps; register clock spread 169.8 ps at SS (routed) | R09 |
+| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 1.4 ps before (SS) and 17.0 ps after (FF) the tiles' flops; SRAM clocks 47.2 to 69.5 ps early at SS (window 37.8 to 82.2); register clock spread 169.8 ps at SS (R09 route) | R10 |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R08, R09 |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | `make tile-check-final`, 091de09 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile 29 of 30 and 18 of 20 | d9a8a68 |
-| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: no DRC violation on the whole die, LVS by connectivity (sign-off) | R08, R09 |
+| DRC, LVS | clean | tile: 0 judged violations, LVS by connectivity (sign-off); top: no DRC violation on the whole die, LVS by connectivity (sign-off) | R08, R10 |
 
 ## Tools and test command
 
