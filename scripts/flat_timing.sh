@@ -224,9 +224,160 @@ if [ $level = top ] && [ -r "$FLAT_TOP_NETLIST" ]; then
   fi
 fi
 
+# NETS ACROSS A TILE EDGE
+# OpenSTA keeps one parasitic network for each net of the flat design, keyed
+# by its top-level net, so a net that crosses a tile edge cannot take its
+# part inside the tile from the tile's SPEF and its part outside from the
+# top's: one of the two reads is lost, and a tile output then read 17 ps
+# early at FF (R10). Each such net is joined here into one network in a
+# run-time copy of the top's parasitics, with the tile's part named through
+# its instance and its coupling capacitance grounded, as read_spef does by
+# default. The tile's own copy keeps only the nets inside the tile.
+stitch_tile_edges() {
+  netlist=$1 top_pattern=$2 tile_pattern=$3 copy=$4
+  python3 - "$netlist" "$top_pattern" "$tile_pattern" "$copy" "$corners" "$FLAT_TILE_SPEF_INSTANCES" <<'EOF'
+import re, sys
+netlist, top_pattern, tile_pattern, copy, corners, chosen = sys.argv[1:7]
+tiles = re.findall(r'^\s*xte_tile\s+(\S+)\s*\(', open(netlist).read(), re.M)
+if chosen.split():
+    tiles = [tile for tile in tiles if tile in chosen.split()]
+if not tiles:
+    sys.exit('no xte_tile instances in %s' % netlist)
+
+def sections(path):
+    header, nets, current = [], [], None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith('*D_NET '):
+                current = [line]
+                nets.append(current)
+            elif current is not None:
+                current.append(line)
+                if line.startswith('*END'):
+                    current = None
+            elif not nets:
+                header.append(line)
+    return header, nets
+
+def name_map(header):
+    names = {}
+    for line in header:
+        parts = line.split()
+        if len(parts) == 2 and re.fullmatch(r'\*\d+', parts[0]):
+            names[parts[0]] = parts[1]
+    return names
+
+def parts_of(net):
+    found = {'*CONN': [], '*CAP': [], '*RES': []}
+    key = None
+    for line in net[1:]:
+        word = line.split()[0] if line.split() else ''
+        if word in found:
+            key = word
+        elif word == '*END':
+            key = None
+        elif key and word:
+            found[key].append(line.split())
+    return found
+
+for corner in sorted(set(corners.split())):
+    top_header, top_nets = sections(top_pattern.replace('CORNER', corner))
+    tile_header, tile_nets = sections(tile_pattern.replace('CORNER', corner))
+    top_names, tile_names = name_map(top_header), name_map(tile_header)
+    instance_keys = {key: name for key, name in top_names.items() if name in tiles}
+
+    # The tile's nets that reach a port, by port name.
+    edge_nets, inner = {}, []
+    for net in tile_nets:
+        ports = [line.split()[1] for line in net if line.startswith('*P ')]
+        if len(ports) > 1:
+            sys.exit('tile net %s reaches %d ports' % (net[0].split()[1], len(ports)))
+        if ports:
+            edge_nets[ports[0]] = net
+        else:
+            inner.append(net)
+
+    # A node of the tile's net is its port, one of its own internal nodes or
+    # a pin that its connections list. Any other is on a neighbouring net.
+    def tile_node(token, tile, net_key, port, pins, edge_node, offset):
+        if token == port:
+            return edge_node
+        key, _, rest = token.partition(':')
+        if key == net_key:
+            return '%s:%d' % (offset[0], offset[1] + int(rest))
+        if token in pins:
+            return '%s/%s:%s' % (tile, tile_names.get(key, key), rest)
+        return None
+
+    joined = 0
+    with open(copy + '_stitched_%s.spef' % corner, 'w') as out:
+        out.writelines(top_header)
+        for net in top_nets:
+            found = parts_of(net)
+            edges = []
+            for entry in found['*CONN']:
+                key, _, port = entry[1].partition(':')
+                if entry[0] == '*I' and key in instance_keys and port in edge_nets:
+                    edges.append((instance_keys[key], port, entry[1]))
+            if not edges:
+                out.writelines(net)
+                continue
+            joined += 1
+            net_key = net[0].split()[1]
+            total = float(net[0].split()[2])
+            conn = [' '.join(entry) for entry in found['*CONN']]
+            caps = [entry[1:] for entry in found['*CAP']]
+            resistors = [entry[1:] for entry in found['*RES']]
+            for position, (tile, port, edge_node) in enumerate(edges):
+                inside = edge_nets[port]
+                inside_key = inside[0].split()[1]
+                total += float(inside[0].split()[2])
+                offset = (net_key, 1000000 * (position + 1))
+                inside_parts = parts_of(inside)
+                pins = {entry[1] for entry in inside_parts['*CONN'] if entry[0] == '*I'}
+                for entry in inside_parts['*CONN']:
+                    if entry[0] == '*I':
+                        node = tile_node(entry[1], tile, inside_key, port, pins, edge_node, offset)
+                        if node is None:
+                            sys.exit('pin %s of tile net %s not found' % (entry[1], inside_key))
+                        conn.append(' '.join(['*I', node] + entry[2:]))
+                for entry in inside_parts['*CAP']:
+                    nodes = [tile_node(token, tile, inside_key, port, pins, edge_node, offset) for token in entry[1:-1]]
+                    own = [node for node in nodes if node is not None]
+                    if not own:
+                        sys.exit('capacitor %s of tile net %s has no node of the net' % (entry[0], inside_key))
+                    caps.append(own[:1] + [entry[-1]] if len(own) == 1 else own + [entry[-1]])
+                for entry in inside_parts['*RES']:
+                    nodes = [tile_node(token, tile, inside_key, port, pins, edge_node, offset) for token in entry[1:3]]
+                    if None in nodes:
+                        sys.exit('resistor %s of tile net %s leaves the net' % (entry[0], inside_key))
+                    resistors.append(nodes + [entry[3]])
+            out.write('*D_NET %s %.6g\n\n*CONN\n' % (net_key, total))
+            out.writelines(line + '\n' for line in conn)
+            out.write('\n*CAP\n')
+            out.writelines('%d %s\n' % (index + 1, ' '.join(entry)) for index, entry in enumerate(caps))
+            out.write('\n*RES\n')
+            out.writelines('%d %s\n' % (index + 1, ' '.join(entry)) for index, entry in enumerate(resistors))
+            out.write('*END\n\n')
+    with open(copy + '_inside_%s.spef' % corner, 'w') as out:
+        out.writelines(tile_header)
+        for net in inner:
+            out.writelines(net)
+    print('%s: %d top nets joined with their tile parts, %d tile nets kept inside' % (corner, joined, len(inner)))
+EOF
+}
+
 # A case may derive its inputs from those above.
 if declare -F prepare_case > /dev/null; then
   prepare_case || { echo "CANNOT RUN: the case could not derive its inputs"; exit 2; }
+fi
+
+if [ $level = top ] && [ -r "$FLAT_TOP_NETLIST" ]; then
+  mkdir -p "$out/top"
+  stitch_tile_edges "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_TILE_SPEF" "$out/top/xte" > "$out/top/stitch.log" 2>&1 ||
+    { cat "$out/top/stitch.log"; echo "CANNOT RUN: the nets across the tile edges could not be joined"; exit 2; }
+  FLAT_TOP_SPEF=$out/top/xte_stitched_CORNER.spef
+  FLAT_TILE_SPEF=$out/top/xte_inside_CORNER.spef
 fi
 
 # SESSIONS
@@ -271,6 +422,9 @@ summary() {
   echo "flat timing, $level level${development:+, development run on $development}, results in $out"
   if [ -s "$out/top/xte_top.renamed" ]; then
     echo "$(wc -l < "$out/top/xte_top.renamed") top nets named after an instance were renamed, listed in $out/top/xte_top.renamed"
+  fi
+  if [ -s "$out/top/stitch.log" ]; then
+    sed 's/^/parasitics /' "$out/top/stitch.log"
   fi
   for entry in $modes; do
     mode=${entry%%:*}

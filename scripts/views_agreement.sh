@@ -13,7 +13,6 @@ flat=${AGREEMENT_FLAT:-build/checks_timing/top}
 top_netlist=${FLAT_TOP_NETLIST:-build/signoff/xte_top/layout/final.v}
 top_spef=${FLAT_TOP_SPEF:-build/signoff/xte_top/parasitics/CORNER.spef}
 tile_netlist=${FLAT_TILE_NETLIST:-build/signoff/xte_tile/layout/final.v}
-tile_spef=${FLAT_TILE_SPEF:-build/signoff/xte_tile/parasitics/CORNER.spef}
 tile_views=${AGREEMENT_TILE_VIEWS:-build/views/xte_tile}
 config=${AGREEMENT_CONFIG:-signoff/xte_top.toml}
 out=${AGREEMENT_OUT:-build/checks_views/xte_top}
@@ -45,6 +44,16 @@ if [ -s "$flat/top/xte_top.renamed" ]; then
   top_netlist=$flat/top/xte_top.v
   top_spef=$flat/top/xte_top_CORNER.spef
 fi
+
+# The flat design takes the parasitics that flat timing joined across the tile
+# edges. The top on the tile's views keeps the top's own.
+flat_top_spef=$flat/top/xte_stitched_CORNER.spef
+flat_tile_spef=$flat/top/xte_inside_CORNER.spef
+for corner in $corners; do
+  for file in "${flat_top_spef//CORNER/$corner}" "${flat_tile_spef//CORNER/$corner}"; do
+    [ -s "$file" ] || cannot "no joined parasitics $file from flat timing"
+  done
+done
 
 # LIBERTY
 # The platform's lists, with flat timing's copies of the SEQ files, the SRAM
@@ -98,9 +107,14 @@ run_session() {
   if [ "$kind" = views ]; then
     eval "libraries=\"\$libraries \$view_$corner\""
   fi
+  if [ "$kind" = flat ]; then
+    spef=${flat_top_spef//CORNER/$corner}
+  else
+    spef=${top_spef//CORNER/$corner}
+  fi
   AGREEMENT_KIND=$kind AGREEMENT_OUT=$dir AGREEMENT_ROOT=$root AGREEMENT_LIBS="$libraries" \
   AGREEMENT_SDC="${sdc//,/ }" AGREEMENT_TOP_NETLIST=$top_netlist AGREEMENT_TILE_NETLIST=$tile_netlist \
-  AGREEMENT_TOP_SPEF=${top_spef//CORNER/$corner} AGREEMENT_TILE_SPEF=${tile_spef//CORNER/$corner} \
+  AGREEMENT_TOP_SPEF=$spef AGREEMENT_TILE_SPEF=${flat_tile_spef//CORNER/$corner} \
     timeout "$timeout" sta -no_splash -no_init -threads 1 -exit scripts/views_agreement.tcl > "$dir/session.log" 2>&1
   echo "$? $(( $(date +%s) - start ))" > "$dir/exit"
 }

@@ -124,6 +124,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DISTANT REGISTER CLOCK PINS
+# The tree builder can leave a register on a branch net far from its driver
+# (R10: one register 73 um away, 67.5 ps of clock slew at TT). Such a register
+# gets a clock buffer of its own beside it.
+set clock_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set local_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= 50.0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $clock_buffer_master "clock_eco_local_[incr local_buffers]"]
+    set local [odb::dbNet_create $block "clock_eco_local_$local_buffers"]
+    $local setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $local
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 971 [format "%s is %.1f um from its clock driver %s: local clock buffer %s." \
+      [$inst getName] $distance [$driver getName] [$buffer getName]]
+  }
+}
+
 # REPAIR
 # The global router takes the flow's layer settings again before it starts.
 source $::env(FASTROUTE_TCL)
@@ -182,17 +227,35 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# A route that stops on a pin without access point (DRT-1231), on nets that
-# the ECO did not touch, is started again with every signal wire destroyed
-# and the guides kept.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
-  utl::warn FLW 974 "Detailed route stopped ($message); routing every signal net again."
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+
+# A route can stop on a pin without access point (DRT-1231), on a cell that
+# the ECO did not touch. The nets of that cell lose their wires and the route
+# starts again, up to five times. Destroying every signal wire instead (R10)
+# cost a 100-minute route.
+set retries 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked] || [incr retries] > 5} {
+    utl::error FLW 974 "Detailed route stopped ($message)."
+  }
+  set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    utl::error FLW 973 "Detailed route stopped on $blocked, which is not in the database."
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+  utl::warn FLW 972 "Detailed route stopped ($message) on $blocked; routing its $cleared nets again."
 }
 
 # Rerouted nets can break the antenna rules again.

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 XTE_TOP_MK := $(lastword $(MAKEFILE_LIST))
 XTE_ROOT ?= $(abspath $(dir $(XTE_TOP_MK))/../..)
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 

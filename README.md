@@ -158,7 +158,10 @@ routing, and the own checks of `make own-checks`: flat timing across both
 levels with the clock figures (scripts/flat_timing.sh), the agreement of the
 tile's views with flat timing (scripts/views_agreement.sh), a scan shift simulation
 through every chain (scripts/scan_shift.py) and a four-state simulation after
-reset (scripts/four_state.py). It takes several hours on 8 threads. Each own
+reset (scripts/four_state.py). The thread counts are fixed, since a run repeats
+exactly only at the same count: 8 for the tile's flow (FLOW_THREADS), 12 for
+the top's (TOP_THREADS) and 4 for each sign-off run (SIGNOFF_JOBS), with the
+tile's sign-off beside the top's build. It takes about four hours. Each own
 check has bad inputs in tests/cases/checks/ on which it was seen to fail.
 
 `build/` should be a link to a folder outside the checkout (for example under
