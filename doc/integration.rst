@@ -181,11 +181,44 @@ keep for what its views do not show, between the earliest output change
 (40 ps) and the input hold budget (25 ps). The setup margin is the quarter of
 the 89 ps crossing gap that is left for wire and derates.
 
-On the routed top of R10 the agreement fails. The views read up to 65.1 ps
-more hold slack than flat timing at SS (mean 21.9 ps) and up to 63.7 ps more
-setup slack (mean 21.4 ps), and at FF they read positive hold where flat
-timing finds -10.4 ps into the top's collection registers. It is listed as
-open. Before the top was routed, on a
+Flat timing joins each net that crosses a tile edge into one parasitic
+network, from the top's wires and the tile's wires on either side of the
+pin. OpenSTA keeps one network for each net of the flat design, so reading the
+two files apart loses one part. Before the nets were joined, flat timing of R10
+read a tile's drain outputs 17 ps early at FF and failed hold by 10.4 ps on 8
+paths into the top's collection registers. With the nets joined, those paths
+hold with 10.1 ps to spare and flat timing of R10 passes.
+
+On the routed top of R10 the agreement still fails, with flat timing on
+joined nets as the reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views minus flat (ps)
+     - SS mean
+     - SS worst
+     - FF mean
+     - FF worst
+   * - hold
+     - +20.9
+     - +65.1
+     - +12.8
+     - +37.1
+   * - setup
+     - +22.7
+     - +63.7
+     - +12.2
+     - +26.5
+
+The worst pins are tile inputs (``thru_in_eos`` for hold, ``del_in_b[14]``
+for setup). write_timing_model sets the derates aside while it measures, so
+an input's setup and hold values leave out the 5% derates on the clock tree
+and the logic inside the tile. It also gives each output the late arrival of
+its registers, and the top reads that arc for hold too. Both make the views
+optimistic. It is listed as open.
+
+Before the top was routed, on a
 test chain of eight R08 tiles with registers at both ends, no wire between
 them and an ideal clock, ``scripts/views_agreement.sh`` failed, because the
 views read hold up to 69 ps better than flat timing did (func mode, shift
@@ -227,7 +260,7 @@ analysis reaches the pin 14 ps before the late one (341.5 against 355.5 ps,
 9 ps of it in the clock tree), and the model holds 355.2 ps. At the top the
 5% derates then apply to the model's arc as a whole, not to the tile's tree.
 
-Until the views agree, hold across a tile's edge is signed off by flat timing
-alone. The top's model is written the same way, so hold at the block's own
+Until the views agree, timing across a tile's edge is signed off by flat
+timing alone. The top's model is written the same way, so hold at the block's own
 ports will read better on it than inside the block. By how much has not been
 measured.
