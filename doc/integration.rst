@@ -189,8 +189,12 @@ read a tile's drain outputs 17 ps early at FF and failed hold by 10.4 ps on 8
 paths into the top's collection registers. With the nets joined, those paths
 hold with 10.1 ps to spare and flat timing of R10 passes.
 
-On the routed top of R10 the agreement still fails, with flat timing on
-joined nets as the reference:
+Both designs are timed without clock reconvergence credit. A pin inside a
+flat tile keeps only part of the credit that a path through it gets (at SS,
+141.6 ps at the loads of ``u_tile_3/thru_in_eos`` against 178.7 ps on its one
+path), while a view's pin is an endpoint and keeps all of it. On the routed
+top of R10 the agreement still fails, with flat timing on joined nets as the
+reference:
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +205,33 @@ joined nets as the reference:
      - FF mean
      - FF worst
    * - hold
-     - +20.9
-     - +65.1
-     - +12.8
-     - +37.1
+     - +20.4
+     - +35.2
+     - +12.7
+     - +21.5
    * - setup
-     - +22.7
+     - +22.8
      - +63.7
      - +12.2
      - +26.5
 
-The worst pins are tile inputs (``thru_in_eos`` for hold, ``del_in_b[14]``
-for setup). write_timing_model sets the derates aside while it measures, so
-an input's setup and hold values leave out the 5% derates on the clock tree
-and the logic inside the tile. It also gives each output the late arrival of
-its registers, and the top reads that arc for hold too. Both make the views
-optimistic. It is listed as open.
+The views read optimistic for three reasons:
+
+* write_timing_model sets the derates aside while it measures, so an
+  input's setup and hold values leave out the 5% derates on the clock tree
+  and the logic inside the tile.
+* It gives each output the late arrival of its registers, and the top reads
+  that arc for hold too.
+* An input's setup and hold values are scalars, measured with an ideal edge
+  at the pin. At the top, ``u_tile_0/del_in_b[14]`` is driven by an INVx1
+  through the pin's wire, and flat timing finds the tile's first buffer 59 ps
+  slow at SS.
+
+A probe with models whose input checks were measured again with the derates
+on, and whose fast-corner outputs took the early arrival, brought hold at FF
+within the margin (worst -12.3 ps, mean -2.1 ps) and left hold at SS at
++22.4 ps and setup at +51.5 ps, from the late output arcs and the input edge.
+That writer is not part of the flow yet. It is listed as open.
 
 Before the top was routed, on a
 test chain of eight R08 tiles with registers at both ends, no wire between

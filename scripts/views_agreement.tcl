@@ -99,6 +99,11 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+# Clock reconvergence credit is left out of both designs. A pin inside a flat
+# tile keeps only part of the credit that a path through it gets (R10 at SS:
+# 141.6 ps at the loads of u_tile_3/thru_in_eos against 178.7 ps on its one
+# path), while a view's pin is an endpoint and keeps all of it.
+set sta_crpr_enabled 0
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 
