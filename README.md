@@ -19,17 +19,21 @@ The run records are in [runs/](runs/).
 
 The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile rebuilt from an empty build folder with its inputs timed for hold
-from 25 ps (run R08, RTL d9a8a68, flow 27f45a6, recorded at 24a7f6c). The top
-was routed a third time (R09) and its ECO stage, now part of `make signoff`,
-ran on that route (R10). On the ECO's database, `signoff run
-signoff/xte_top.toml` passes every check but one: setup and hold at every
-corner in both modes, slew and capacitance, DRC on the whole die, LVS, IR
-drop, equivalence, crossings, the bench and gate-level simulation. The clock
-slew limit is missed on one register clock pin (67.5 ps against 60 ps at TT),
-and the project's flat timing misses hold at FF by 10.4 ps on 8 paths from
-the tiles into the top's registers. Both are listed in signoff/pending, so the
-design as a whole is **not signed off**. Only a `SIGNOFF PASS` from `signoff
-run` on both levels signs it off.
+from 25 ps (run R08, RTL d9a8a68, flow 27f45a6, recorded at 24a7f6c). Run R11,
+one `make signoff` from a clean checkout of b942fc2, built the tile again with
+the same figures to the picosecond and gave `SIGNOFF PASS` on it; its top is
+still building. The top was routed a third time (R09) and its ECO stage ran
+on that route (R10). On the ECO's database, `signoff run signoff/xte_top.toml`
+passes every check but one: setup and hold at every corner in both modes,
+slew and capacitance, DRC on the whole die, LVS, IR drop, equivalence,
+crossings, the bench and gate-level simulation. The clock slew limit is missed
+on one register clock pin (67.5 ps against 60 ps at TT), which the ECO stage
+now gives a local clock buffer. Flat timing of R10 passes, once each net that
+crosses a tile edge is timed as one network. The tile's views do not agree
+with flat timing within the stated margins, which is listed in
+signoff/pending, so the design as a whole is **not signed off**. Only a
+`SIGNOFF PASS` from `signoff run` on both levels, with every own check
+passing, signs it off.
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -61,27 +65,29 @@ Closed:
 - The scan shift simulation through every chain and the four-state
   simulation pass on the routed netlists of both levels (R08 tile, R10 top).
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
-  (`make check-cases`): the floorplan checks (14 cases), flat timing (10),
+  (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   scan shift (12) and four-state (3).
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
 
-- Clock slew at TT: one register clock pin, `u_average.pair_select[7].copy`,
-  at 67.5 ps against 60 ps (R10; R06 had 37 such pins).
-- Flat timing of the R10 database fails on hold at FF, -10.4 ps on 8 paths
-  from the drain registers of tiles 4 and 5 into the collection registers
-  above them. The top's flow and sign-off time these paths through the
-  tile's Liberty views, which read hold 14 ps better than flat timing on
-  average at FF and up to 65 ps at SS (scripts/views_agreement.sh fails), so
-  the ECO's repair did not see them. Every SRAM clock lead, the offset of the
-  top's registers from the tiles' flops and hold into the tiles now pass.
+- Clock slew at TT on the R10 database: one register clock pin,
+  `u_average.pair_select[7].copy`, at 67.5 ps against 60 ps. It hangs 73 um
+  from its driver on a branch net of the tree. The ECO stage (527eaf2) gives
+  such a register a clock buffer of its own, and R11 carries that change.
+- The tile's views against flat timing (scripts/views_agreement.sh) fail on
+  R10: they read hold up to 35.2 ps better at SS and 21.5 ps at FF, and setup
+  up to 63.7 ps better at SS, against margins of 15 and 22.2 ps. The causes
+  are in the integration notes. Timing across a tile edge is signed off by
+  flat timing, which passes on R10 (hold +1.0 ps at FF, +10.1 ps from the
+  tiles into the top's registers).
 - The routed registers' clock arrivals spread over 169.8 ps at SS, against
   76.7 ps on the tree step's estimate, because the tree is balanced on clock
   wires estimated on M5 (R09).
-- The ECO's detailed route stopped on a pin without access point and then
-  routed every signal net again, which took 100 minutes and left 1,095 router
-  reports, mostly the clock nets' double-spacing rule (sign-off's DRC passes).
+- The ECO's detailed route of R10 stopped on a pin without access point and
+  then routed every signal net again, which took 100 minutes and left 1,095
+  router reports, mostly the clock nets' double-spacing rule (sign-off's DRC
+  passes). The stage now first clears only the nets within 3 um of that cell.
 - The top has 40,731 cells after routing (R09), 4,061 of them hold buffers.
   Its own synthesized logic, 31,341 cells, stands as its size, measured by
   unit in the specification. The sign-off size check, which leaves buffers
@@ -105,7 +111,7 @@ hold.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R08 (RTL d9a8a68) |
-| core clock, top | the same | +8.5 ps setup at SS, +1.0 ps hold at FF (sign-off, after the ECO); flat timing +8.5 ps setup at SS, -10.4 ps hold at FF on 8 endpoints | R10 (RTL d9a8a68, flow 27f45a6, ECO margins 24a7f6c) |
+| core clock, top | the same | +8.5 ps setup at SS, +1.0 ps hold at FF (sign-off, after the ECO); flat timing on joined nets +8.5 ps setup at SS, +1.0 ps hold at FF | R10 (RTL d9a8a68, flow 27f45a6, ECO margins 24a7f6c; flat timing of b942fc2) |
 | sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, d9a8a68 |
 | estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors) | bench `workload`, d9a8a68 |
 | tile cells | about 25,000 | 24,680 synthesized, 25,992 routed | R04 |
