@@ -81,7 +81,7 @@ views and the typical-only SRAM views, so its figures are estimates.
      - medium
      - SRAM clock pins hung about 60 ps early on the register tree.
      - Clock tree step of R06 (SRAM clocks 49 to 67 ps ahead of their input registers at SS, 1,340 hold buffers). Routed top of R06 (2,753 hold buffers in all, not counted by SRAM pin). Sign-off hold at FF and flat timing of the SRAM leads on R06.
-     - Partly open. After the ECO of R10 the top's sign-off passes setup and hold at every corner (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top (R09), and flat timing holds every SRAM clock lead inside its window. Flat timing still misses hold at FF by 10.4 ps on 8 paths from the tiles into the top's collection registers, listed in signoff/pending.
+     - Closed by run. After the ECO of R10 the top's sign-off passes setup and hold at every corner (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top (R09), and flat timing holds every SRAM clock lead inside its window. Flat timing with each net across a tile edge timed as one network passes hold at FF (+1.0 ps, +10.1 ps from the tiles into the top's registers) on R10. The tile's views still read hold better than flat timing (views agreement, listed in signoff/pending).
    * - R11
      - At 5 lags, context 25 aliased onto context 0 and the snapshot held three sectors.
      - medium

@@ -173,3 +173,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (sign-off); 1,095 router reports
      - 6,072.3
      - r10_top_eco.rst
+   * - R11
+     - tile
+     - b942fc2, ``make signoff`` from a clean checkout
+     - GDS, sign-off (8 threads)
+     - +5.0 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,504.5
+     - r11_make_signoff.rst
+   * - R11
+     - top
+     - b942fc2, ECO script of 527eaf2, ``make signoff`` from a clean checkout
+     - detailed route as R09 (12 threads), ECO stage routing every net again
+     - +3.26 (route, flow's report)
+     - 0
+     - 31 misses (route, flow's report)
+     - 0
+     - 0 (route)
+     - 40,731 cells after the route
+     - r11_make_signoff.rst

@@ -87,7 +87,10 @@ Open:
 - The ECO's detailed route of R10 stopped on a pin without access point and
   then routed every signal net again, which took 100 minutes and left 1,095
   router reports, mostly the clock nets' double-spacing rule (sign-off's DRC
-  passes). The stage now first clears only the nets within 3 um of that cell.
+  passes). In R11, clearing only the nets around the stopped pin stopped
+  again on the next register of the same multiplier, so the stage goes
+  straight to the full route again. Why the router loses these access
+  points was not found.
 - The top has 40,731 cells after routing (R09), 4,061 of them hold buffers.
   Its own synthesized logic, 31,341 cells, stands as its size, measured by
   unit in the specification. The sign-off size check, which leaves buffers
