@@ -21,17 +21,19 @@ The tile is signed off: `signoff run signoff/xte_tile.toml` gave `SIGNOFF PASS`
 on the tile rebuilt from an empty build folder with its inputs timed for hold
 from 25 ps (run R08, RTL d9a8a68, flow 27f45a6, recorded at 24a7f6c). Run R11,
 one `make signoff` from a clean checkout of b942fc2, built the tile again with
-the same figures to the picosecond and gave `SIGNOFF PASS` on it; its top is
-still building. The top was routed a third time (R09) and its ECO stage ran
+the same figures to the picosecond and gave `SIGNOFF PASS` on it, and built
+the top through its route to R09's database exactly. Its ECO stage was still
+routing when these figures were written, so R11 has no top sign-off yet
+(runs/r11_make_signoff.rst). The top was routed a third time (R09) and its ECO stage ran
 on that route (R10). On the ECO's database, `signoff run signoff/xte_top.toml`
 passes every check but one: setup and hold at every corner in both modes,
 slew and capacitance, DRC on the whole die, LVS, IR drop, equivalence,
 crossings, the bench and gate-level simulation. The clock slew limit is missed
 on one register clock pin (67.5 ps against 60 ps at TT), which the ECO stage
-now gives a local clock buffer. Flat timing of R10 passes, once each net that
+now gives a local clock buffer; the miss stays listed in signoff/pending until
+a sign-off run shows it gone. Flat timing of R10 passes, once each net that
 crosses a tile edge is timed as one network. The tile's views do not agree
-with flat timing within the stated margins, which is listed in
-signoff/pending, so the design as a whole is **not signed off**. Only a
+with flat timing within the stated margins, which is listed too, so the design as a whole is **not signed off**. Only a
 `SIGNOFF PASS` from `signoff run` on both levels, with every own check
 passing, signs it off.
 
@@ -100,8 +102,9 @@ Open:
 - The bench check takes 20 to 30 s on this machine under load. Its eleven
   runs take about 1 s of it, and the rest is Verilator's build of the design,
   which the bench cannot shorten.
-- Release 1.0 is not made, since the design is not signed off and fewer than
-  three closure attempts have been made on the remaining misses.
+- Release 1.0 is not made. The design is not signed off, and the third
+  closure attempt on the clock slew pin, the ECO of R11, has not reached its
+  sign-off.
 - Surviving mutants, each with the reason no test reaches it, are listed in
   [runs/mutants.rst](runs/mutants.rst).
 
