@@ -229,18 +229,60 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # A route can stop on a pin without access point (DRT-1231), on a cell that
-# the ECO did not touch. Every signal wire then goes and the route starts
-# again from the guides, which R10 needed. Clearing only the nets within
-# 3 um of the pin (R11) stopped again on the next register of the same
-# multiplier.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]} {
-  utl::warn FLW 974 "Detailed route stopped ($message); routing every signal net again."
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# the ECO did not touch. The first time, the nets of that cell and of every
+# cell within 3 um of it lose their wires and the route starts again. The
+# second time, every signal wire goes and the route starts from the guides,
+# which R10 needed and which took 100 minutes there.
+proc clear_around {block inst margin} {
+  set box [$inst getBBox]
+  set units [$block getDbUnitsPerMicron]
+  set x0 [expr {[$box xMin] - $margin * $units}]
+  set y0 [expr {[$box yMin] - $margin * $units}]
+  set x1 [expr {[$box xMax] + $margin * $units}]
+  set y1 [expr {[$box yMax] + $margin * $units}]
+  set cleared 0
+  foreach neighbour [$block getInsts] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
+  return $cleared
+}
+
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr attempt
+  set inst "NULL"
+  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked]} {
+    set inst [$block findInst $blocked]
+  }
+  if {$attempt == 1 && $inst ne "NULL"} {
+    set cleared [clear_around $block $inst 3.0]
+    utl::warn FLW 972 "Detailed route stopped ($message) on $blocked; routing the $cleared nets within 3 um of it again."
+  } elseif {$attempt <= 2} {
+    utl::warn FLW 974 "Detailed route stopped ($message); routing every signal net again."
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    utl::error FLW 973 "Detailed route stopped a third time ($message)."
+  }
 }
 
 # Rerouted nets can break the antenna rules again.
