@@ -74,14 +74,14 @@ views and the typical-only SRAM views, so its figures are estimates.
      - With point sources the top's drop over the tile row read 3.6 to 4.4% against a 2% share.
      - medium
      - Split 0.75% tile and 2.25% top; pad-shaped sources at 50 um pitch or less.
-     - Sign-off ``ir`` at both levels. Tile VDD 0.42%, VSS 0.46% against 0.75% (R04). Top VDD 1.29%, VSS 1.14% against 2.25%, from bumps on a 25 um grid, each rail every 50 um (R06).
+     - Sign-off ``ir`` at both levels. Tile VDD 0.42%, VSS 0.46% against 0.75% (R04). Top VDD 1.29%, VSS 1.14% against 2.25%, from bumps on a 25 um grid, each rail every 50 um (R06); VDD 1.32%, VSS 1.27% on the signed-off top of R11.
      - passes at both levels
    * - R10
      - Hold buffers on 858 SRAM inputs would add 2,600 to 4,300 cells at the top.
      - medium
      - SRAM clock pins hung about 60 ps early on the register tree.
      - Clock tree step of R06 (SRAM clocks 49 to 67 ps ahead of their input registers at SS, 1,340 hold buffers). Routed top of R06 (2,753 hold buffers in all, not counted by SRAM pin). Sign-off hold at FF and flat timing of the SRAM leads on R06.
-     - Closed by run. After the ECO of R10 the top's sign-off passes setup and hold at every corner (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top (R09), and flat timing holds every SRAM clock lead inside its window. Flat timing with each net across a tile edge timed as one network passes hold at FF (+1.0 ps, +10.1 ps from the tiles into the top's registers) on R10. The tile's views still read hold better than flat timing (views agreement, listed in signoff/pending).
+     - Closed by run. The top of R11, built by one ``make signoff`` from a clean checkout, signs off: setup +6.6 ps at SS and hold +2.4 ps at FF after its ECO stage (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top before the ECO (R09, which R11 repeats). Flat timing with each net across a tile edge timed as one network passes on R11 (hold +2.4 ps at the top's registers and +9.8 ps from the tiles into the top at FF) and holds every SRAM clock lead inside its window (46.0 to 69.4 ps at SS). The tile's views still read hold better than flat timing (views agreement, listed in signoff/pending).
    * - R11
      - At 5 lags, context 25 aliased onto context 0 and the snapshot held three sectors.
      - medium

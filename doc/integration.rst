@@ -58,7 +58,7 @@ Power
 -----
 
 The block draws 178.4 mW at the typical corner on the activity of the
-testbench's workload run (sign-off power of run R10). Its SRAM part, 22.5 mW,
+testbench's workload run (sign-off power of run R11, the signed-off top). Its SRAM part, 22.5 mW,
 is an estimate, because the kit's SRAM views are typical only. Bumps must sit over the block's M9 straps at a pitch of 50 um or less
 over the tile row. The static drop inside the block is held to 2.25% at the top
 level and 0.75% inside each tile, which leaves the SoC's own share of the 3%
@@ -83,8 +83,9 @@ the database that sign-off reads: the routed tile, and the routed top after
 its ECO stage (the route's own database where no ECO has run). The views are
 not kept in the repository. They are collected in ``build/views/xte_tile/``
 and ``build/views/xte_top/``, and every file below is looked for once copied.
-The tile's views come from run R08 and the top's from run R10, the ECO stage
-on the route of R09.
+The views of release 1.0 come from run R11, one ``make signoff`` from a clean
+checkout: the tile's equal R08's, and the top's come from the ECO stage on a
+route that repeats R09's.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,8 @@ Both designs are timed without clock reconvergence credit. A pin inside a
 flat tile keeps only part of the credit that a path through it gets (at SS,
 141.6 ps at the loads of ``u_tile_3/thru_in_eos`` against 178.7 ps on its one
 path), while a view's pin is an endpoint and keeps all of it. On the routed
-top of R10 the agreement still fails, with flat timing on joined nets as the
+top of R11 (and of R10, which differed only in the worst setup figure, +63.7
+ps) the agreement still fails, with flat timing on joined nets as the
 reference:
 
 .. list-table::
@@ -211,7 +213,7 @@ reference:
      - +21.5
    * - setup
      - +22.8
-     - +63.7
+     - +64.0
      - +12.2
      - +26.5
 

@@ -707,8 +707,8 @@ Power
 The plan expects 8 to 12 mW a tile, 22.5 mW in SRAMs (4 mW per 256x128, 5 mW
 for the 64x256, 1.5 mW for the 256x32) and about 10 mW of top logic, about
 110 mW in all. Sign-off measures 178.4 mW at TT for the top with its tiles, on
-the activity of the bench's workload run (run R10, with the bench of
-24a7f6c). That is the design's power figure. The breakdown below is that of
+the activity of the bench's workload run (run R11, the signed-off top; R10
+gave the same figure). That is the design's power figure. The breakdown below is that of
 R06 (173.2 mW), with the bench before it. Its SRAM share is an estimate, because sign-off adds the plan's 4, 5
 and 1.5 mW to each SRAM, as the top's limits set them, on top of the
 typical-only views.

@@ -186,12 +186,12 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - r11_make_signoff.rst
    * - R11
      - top
-     - b942fc2, ECO script of 527eaf2, ``make signoff`` from a clean checkout
-     - detailed route as R09 (12 threads), ECO stage routing every net again
-     - +3.26 (route, flow's report)
+     - b942fc2, ECO script of 527eaf2 (the repository's again from b2bd96d), ``make signoff`` from a clean checkout
+     - ECO, GDS, ``SIGNOFF PASS`` (route as R09 at 12 threads, ECO's full route at 12)
+     - +6.6 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off)
      - 0
-     - 31 misses (route, flow's report)
-     - 0
-     - 0 (route)
-     - 40,731 cells after the route
+     - 0 (sign-off, 210 of 1,050 windows); 2,192 router reports
+     - 6,072.5
      - r11_make_signoff.rst
