@@ -214,6 +214,23 @@ flat timing does. The top's sign-off times the tiles by these views; flat
 timing, which passes, is the measure that holds across the tile edges. The
 causes are in the integration notes.
 
+Release bars
+------------
+
+``signoff run --release`` ran on R11's build in the repository at b2bd96d,
+where the locked limits and runs/signoff.csv are compared (tile at 4 jobs,
+top at 8, side by side, 30 minutes):
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS xte_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports say release true and leave no check unrun. The figures are
+those of the run above.
+
 Run times
 ---------
 

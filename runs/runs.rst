@@ -195,3 +195,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (sign-off, 210 of 1,050 windows); 2,192 router reports
      - 6,072.5
      - r11_make_signoff.rst
+   * - R11
+     - both
+     - b2bd96d, ``signoff run --release`` on R11's build
+     - release bars, ``SIGNOFF PASS`` at both levels
+     - +5.0 tile, +6.6 top (sign-off)
+     - 0
+     - +10.8 tile, +2.4 top (sign-off)
+     - 0
+     - 0 (sign-off, windows drawn)
+     - 3,504.5 tile, 6,072.5 top
+     - r11_make_signoff.rst
