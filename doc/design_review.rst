@@ -32,8 +32,8 @@ views and the typical-only SRAM views, so its figures are estimates.
      - Delay-line fanout, seven counter levels and a 14-bit adder take about 963 ps at SS against 888.8 ps.
      - high
      - The product sum ends in a carry-save pair; the accumulate stage folds it with one 3:2 row before its adder.
-     - run R02 (tile routed, +10.4 ps setup in the flow) and run R04 (tile sign-off, +19.0 ps setup at SS)
-     - passes, tile signed off (R04)
+     - run R02 (tile routed, +10.4 ps setup in the flow), run R04 (tile sign-off, +19.0 ps setup at SS) and run R11 (tile sign-off from a clean ``make signoff``, +5.0 ps setup at SS)
+     - passes, tile signed off (R04, R11)
    * - R3
      - After a core reset the fabric side kept ``pkt_in_ready`` at 1 for 4 to 5 fabric cycles and a zeroed write pointer showed 27 stale words.
      - high
@@ -80,7 +80,7 @@ views and the typical-only SRAM views, so its figures are estimates.
      - Hold buffers on 858 SRAM inputs would add 2,600 to 4,300 cells at the top.
      - medium
      - SRAM clock pins hung about 60 ps early on the register tree.
-     - Clock tree step of R06 (SRAM clocks 49 to 67 ps ahead of their input registers at SS, 1,340 hold buffers). Routed top of R06 (2,753 hold buffers in all, not counted by SRAM pin). Sign-off hold at FF and flat timing of the SRAM leads on R06.
+     - Clock tree step of R06 (SRAM clocks 49 to 67 ps ahead of their input registers at SS, 1,340 hold buffers). Routed top of R06 (2,753 hold buffers in all, not counted by SRAM pin). Sign-off hold at FF and flat timing of the SRAM leads on R06 and on R11.
      - Closed by run. The top of R11, built by one ``make signoff`` from a clean checkout, signs off: setup +6.6 ps at SS and hold +2.4 ps at FF after its ECO stage (estimates, on the tile and SRAM views), with 4,061 hold buffers in the routed top before the ECO (R09, which R11 repeats). Flat timing with each net across a tile edge timed as one network passes on R11 (hold +2.4 ps at the top's registers and +9.8 ps from the tiles into the top at FF) and holds every SRAM clock lead inside its window (46.0 to 69.4 ps at SS). The tile's views still read hold better than flat timing (views agreement, listed in signoff/pending).
    * - R11
      - At 5 lags, context 25 aliased onto context 0 and the snapshot held three sectors.
@@ -122,5 +122,5 @@ views and the typical-only SRAM views, so its figures are estimates.
      - The FIFOs published their write pointer only at packet ends, so the Gray code could change several bits at once and a synchronizer could capture a value that reads as 31 words available.
      - high
      - The write pointer crosses one word at a time, and the reader starts a packet only when it sees the packet's last word.
-     - Gray-step checks on every pointer crossing in the FIFO and packet unit tests, seen failing on the old RTL. All bench runs, and sign-off ``crossings`` on the routed top (R06).
+     - Gray-step checks on every pointer crossing in the FIFO and packet unit tests, seen failing on the old RTL. All bench runs, and sign-off ``crossings`` on the routed top (R06, R11).
      - passes

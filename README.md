@@ -177,8 +177,8 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
-At 0a2ff14 the whole command took 27 minutes on a clean clone with an empty
-HOME, on 15 cores shared with other runs.
+At dcf51d3 the whole command, through `.ci/run`, took 18 minutes on a clean
+clone with an empty HOME, on 15 cores shared with sign-off runs.
 
 The full build is
 
