@@ -229,11 +229,59 @@ The views read optimistic for three reasons:
   through the pin's wire, and flat timing finds the tile's first buffer 59 ps
   slow at SS.
 
-A probe with models whose input checks were measured again with the derates
-on, and whose fast-corner outputs took the early arrival, brought hold at FF
-within the margin (worst -12.3 ps, mean -2.1 ps) and left hold at SS at
-+22.4 ps and setup at +51.5 ps, from the late output arcs and the input edge.
-That writer is not part of the flow yet. It is listed as open.
+A fourth cause showed in the probes below: the tile's views are written with
+an ideal edge on the clock port, while the top's tree reaches each tile's
+clock pin with a slew that delays the tile's own insertion.
+
+Probes with other writers, on the routed top of R11 unless named (worst and
+mean of views minus flat, in ps; margins 22.2 setup and 15 hold). None of
+these writers is part of the flow, since a change of the tile's views
+rebuilds the top; the last one is kept in scripts/probes/view_model.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - writer
+     - setup SS
+     - hold SS
+     - hold FF
+   * - write_timing_model (R11's views)
+     - +64.0 / +22.8
+     - +35.2 / +20.4
+     - +21.5 / +12.7
+   * - input checks measured again with the derates on, outputs at their
+       early arrival at FF (R10)
+     - +51.5 / +12.0
+     - +22.4 / +9.4
+     - -12.3 / -2.1
+   * - the same, with each input check as a table over six input transitions
+     - +19.9 / +4.5
+     - +40.9 / +15.6
+     - +19.0 / +0.8
+   * - the same, with a clock port transition of 25 ps at SS and 15 ps at FF
+     - +22.3 / +3.2
+     - +33.2 / +15.6
+     - +15.6 / +0.8
+   * - the same, with outputs at their early arrival at SS too
+     - +33.3 / +18.5
+     - +33.2 / +2.1
+     - +15.6 / +0.8
+   * - transition tables, clock port at 50 ps (SS) and 30 ps (FF), outputs
+       early at FF only
+     - +28.0 / +2.4
+     - +27.1 / +15.6
+     - +12.8 / +0.8
+
+What the probes show: input transition tables take most of the setup
+difference (``u_tile_0/del_in_b[14]``, driven by an INVx1 in the top); the
+clock port's transition moves every input's hold value (``u_tile_0/cur_in_b[14]``
+from +40.9 to +27.1 ps as it goes from 0 to 50 ps at SS); and one Liberty
+view per corner cannot give the outputs both their late arrival for setup
+and their early arrival for hold, so at SS either the mean hold or the setup
+difference stays near 15 to 18 ps. A writer that meets both margins needs
+check tables indexed by the clock pin's transition as well, the top's own
+clock transition at each tile pin, and separate early and late views of the
+outputs. That is open.
 
 Before the top was routed, on a
 test chain of eight R08 tiles with registers at both ends, no wire between

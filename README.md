@@ -83,10 +83,14 @@ Closed:
 Open:
 
 - The tile's views against flat timing (above; figures and causes in the
-  integration notes). A writer with derated input checks and early
-  fast-corner outputs brought hold at FF within the margin in a probe on
-  R10, and left SS at +22.4 ps hold and +51.5 ps setup; it is not in the
-  flow, since a change of the tile's views rebuilds the top.
+  integration notes). Probe writers on R11 (scripts/probes/view_model.tcl)
+  with derated input checks as tables over the input transition, a clock
+  port transition and early fast-corner outputs brought setup at SS to
+  +19.9 ps and hold at FF to +12.8 ps, but none met every margin: hold at SS
+  stayed at +27.1 ps or more, since one view per corner cannot carry both
+  the early and the late output arrival, and the checks are not indexed by
+  the clock's transition. No writer is in the flow, since a change of the
+  tile's views rebuilds the top (six hours).
 - DRC by sample: sign-off's deck ran on 210 of the top's 1,050 windows and 36
   of the tile's 66; the other windows were not checked.
 - The ECO's detailed route of R11 stopped twice on register pins of the
