@@ -216,7 +216,7 @@ check has bad inputs in tests/cases/checks/ on which it was seen to fail.
 | tb/ | top-level testbench; unit tests in tb/unit/; benches of the own checks in tb/checks/ |
 | model/ | reference model, vector generator and the model's self-checks |
 | tests/cases/ | generated vectors of the bench runs; bad inputs of the own checks in tests/cases/checks/ |
-| scripts/ | own checks: floorplan, flat timing, scan shift, four-state |
+| scripts/ | own checks: floorplan, flat timing, views agreement, scan shift, four-state; scripts/probes/: the view writer probe, not used by the flow |
 | flow/ | ORFS settings and Tcl hooks by level, constraints by level and mode |
 | signoff/ | locked limits, sign-off configurations, open items |
 | doc/ | specification, interface, review table, integration notes |
