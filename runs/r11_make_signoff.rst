@@ -231,6 +231,23 @@ top at 8, side by side, 30 minutes):
 Both reports say release true and leave no check unrun. The figures are
 those of the run above.
 
+Further DRC draws
+-----------------
+
+Sign-off's deck checks a random draw of windows: 210 of the top's 1,050 and
+36 of the tile's 66. On R11's build, ``signoff run --only drc --seed N`` drew
+other windows, four times at each level (N = 1 to 4; top at 6 jobs, about 30
+minutes a draw; tile at 2 jobs, about 12 minutes):
+
+::
+
+    top,  seed 1 to 4:  PASS  drc  3 of 3 items passed   (each: the deck ran on 210 of the die's 1050 windows)
+    tile, seed 1 to 4:  PASS  drc  3 of 3 items passed   (each: the deck ran on 36 of the die's 66 windows)
+
+Draws can overlap, and which windows a draw took was not read from
+sign-off's reports, so the share of the die that the five draws covered
+together is not stated. Windows that no draw took were not checked.
+
 Run times
 ---------
 
@@ -290,9 +307,12 @@ b2bd96d on, so that ``make signoff`` at that commit rebuilds this database.
 Next
 ----
 
-- The views agreement: write the tile's views with the derated input checks
-  and early fast-corner outputs of the probe in the integration notes, and
-  find a measure for the late output arcs at SS. Changing the tile's views
-  changes the top's inputs, so the top is built again after it.
+- The views agreement: the probes on R11's top (integration notes,
+  scripts/probes/view_model.tcl) show that check tables over the input
+  transition and a clock port transition take most of the difference, and
+  that a writer meeting every margin also needs checks indexed by the clock
+  pin's transition and separate early and late output arrivals. Changing
+  the tile's views changes the top's inputs, so the top is built again
+  after it.
 - Why the multiplier's register pins lose their access points in the ECO's
   route is still to be found.

@@ -92,7 +92,9 @@ Open:
   the clock's transition. No writer is in the flow, since a change of the
   tile's views rebuilds the top (six hours).
 - DRC by sample: sign-off's deck ran on 210 of the top's 1,050 windows and 36
-  of the tile's 66; the other windows were not checked.
+  of the tile's 66. Four more draws at each level (`--seed 1` to `4`) passed
+  on R11's build as well (runs/r11_make_signoff.rst). Windows that no draw
+  took were not checked.
 - The ECO's detailed route of R11 stopped twice on register pins of the
   solver's multiplier without access point, and then routed every signal net
   again (106 minutes for the stage). It left 2,192 router reports (2,067 of
