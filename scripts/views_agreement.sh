@@ -21,10 +21,12 @@ timeout=${AGREEMENT_TIMEOUT:-1800}
 jobs=3
 
 # MARGINS (ps)
-# The top timed on the tile's views may read a tile pin's slack this far from
-# flat timing. Hold gets the 15 ps that the tile's port budgets keep between
-# the earliest output change (40 ps) and the input hold (25 ps). Setup gets the
-# quarter of the 89 ps crossing gap that is left for wire and derates.
+# The top timed on the tile's views may read a tile pin's slack this much
+# above flat timing. Less slack than flat timing is pessimism, which the top's
+# sign-off pays for, so it is reported but not judged. Hold gets the 15 ps
+# that the tile's port budgets keep between the earliest output change (40 ps)
+# and the input hold (25 ps). Setup gets the quarter of the 89 ps crossing gap
+# that is left for wire and derates.
 setup_margin=22.2
 hold_margin=15.0
 
@@ -188,21 +190,22 @@ for mode in modes:
                     one_sided.append((pin, a, b))
                     continue
                 differences.append((float(b) - float(a), pin, float(a), float(b)))
-            worst = max(differences, key=lambda item: abs(item[0])) if differences else None
-            failed = judged and (one_sided or (worst and abs(worst[0]) > margins[check]))
+            worst = max(differences) if differences else None
+            failed = judged and (one_sided or (worst and worst[0] > margins[check]))
             word = ('FAIL' if failed else 'pass') if judged else 'reported'
             if failed:
                 verdict = 'fail' if verdict == 'pass' else verdict
             with open(os.path.join(out, mode, corner, check + '.tsv'), 'w') as table:
                 table.write('pin\tflat_ps\tviews_ps\tviews_minus_flat_ps\n')
-                for difference, pin, a, b in sorted(differences, key=lambda item: -abs(item[0])):
+                for difference, pin, a, b in sorted(differences, reverse=True):
                     table.write('%s\t%.2f\t%.2f\t%.2f\n' % (pin, a, b, difference))
                 for pin, a, b in one_sided:
                     table.write('%s\t%s\t%s\tone side only\n' % (pin, a, b))
             if worst:
                 mean = sum(item[0] for item in differences) / len(differences)
-                lines.append('    %-5s %-8s %4d pins, views minus flat worst %+7.1f ps at %s (flat %.1f, views %.1f), mean %+6.1f; worst slack flat %.1f, views %.1f'
-                             % (check, word, len(differences), worst[0], worst[1], worst[2], worst[3], mean,
+                least = min(differences)
+                lines.append('    %-5s %-8s %4d pins, views minus flat highest %+7.1f ps at %s (flat %.1f, views %.1f), lowest %+7.1f at %s, mean %+6.1f; worst slack flat %.1f, views %.1f'
+                             % (check, word, len(differences), worst[0], worst[1], worst[2], worst[3], least[0], least[1], mean,
                                 min(item[2] for item in differences), min(item[3] for item in differences)))
             else:
                 lines.append('    %-5s %-8s no pin timed in both' % (check, word))
