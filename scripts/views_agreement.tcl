@@ -170,6 +170,25 @@ foreach tile $tiles {
     set far {}
     if {$into && $kind ne "flat"} {
       set far [list $pin]
+    } elseif {$into} {
+      # Only the loads on the port's own net inside the tile. One top net can
+      # feed two ports of a tile (the feeder drives cur_in and del_in of tile 0
+      # from one register), and the loads behind the other port time that
+      # port's paths.
+      set term [$pin term]
+      set inner [expr {$term eq "NULL" ? "NULL" : [$term net]}]
+      if {$inner eq "NULL"} {
+        refuse "no net inside the tile for [get_full_name $pin]"
+        continue
+      }
+      set pins [$inner pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [$other is_load] && ![sta::is_clock $other]} {
+          lappend far $other
+        }
+      }
+      $pins finish
     } else {
       set pins [$pin connected_pin_iterator]
       while {[$pins has_next]} {
