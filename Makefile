@@ -48,6 +48,7 @@ top-check:
 # is emptied first, and each of its files is looked for once copied.
 VIEWS = build/views
 VIEW_SUFFIXES = .gds .lef .v _lvs.v _func.sdc _shift.sdc $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)
+TOP_VIEW_SUFFIXES = $(VIEW_SUFFIXES) $(foreach corner,slow typical fast,_shift_$(corner).lib)
 TILE_DELIVERABLES = flow/xte_tile/slices.tcl scripts/check_floorplan.sh scripts/check_floorplan.tcl
 
 .PHONY: views-tile views-top
@@ -69,8 +70,8 @@ views-tile:
 views-top:
 	rm -rf $(VIEWS)/xte_top
 	mkdir -p $(VIEWS)/xte_top
-	cp $(addprefix $(TOP_VIEWS)/xte_top,$(VIEW_SUFFIXES)) $(VIEWS)/xte_top/
-	cd $(VIEWS)/xte_top && for file in $(addprefix xte_top,$(VIEW_SUFFIXES)); do \
+	cp $(addprefix $(TOP_VIEWS)/xte_top,$(TOP_VIEW_SUFFIXES)) $(VIEWS)/xte_top/
+	cd $(VIEWS)/xte_top && for file in $(addprefix xte_top,$(TOP_VIEW_SUFFIXES)); do \
 		test -s $$file || { echo "empty hand-off file $$file"; exit 1; }; done
 
 # FULL SIGNOFF
@@ -103,6 +104,7 @@ own-checks:
 	sh scripts/flat_timing.sh --tile || status=1; \
 	sh scripts/flat_timing.sh || status=1; \
 	sh scripts/views_agreement.sh || status=1; \
+	sh scripts/top_views.sh || status=1; \
 	$(PYTHON) scripts/scan_shift.py tile || status=1; \
 	$(PYTHON) scripts/scan_shift.py top || status=1; \
 	$(PYTHON) scripts/four_state.py tile || status=1; \
@@ -121,6 +123,10 @@ check-cases:
 	done; \
 	sh tests/cases/checks/views/swapped_corners.sh; \
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/swapped_corners.sh"; status=1; fi; \
+	sh tests/cases/checks/top_views/swapped_corners.sh; \
+	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/top_views/swapped_corners.sh"; status=1; fi; \
+	sh tests/cases/checks/views/input_transition.sh; \
+	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/input_transition.sh"; status=1; fi; \
 	bash tests/cases/checks/scan/run_cases.sh tile $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/scan/run_cases.sh top $(TOP_NETLIST) $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/four_state/run_cases.sh tile || status=1; \

@@ -101,7 +101,11 @@ route that repeats R09's.
        own layers (tile: VDD and VSS on M6; top: on M8 and M9)
      -
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
-     - timing model
+     - timing model (the top's: functional mode)
+     - SS, TT, FF
+   * - ``xte_top_shift_slow.lib``, ``xte_top_shift_typical.lib``,
+       ``xte_top_shift_fast.lib`` (top only)
+     - timing model of scan shift
      - SS, TT, FF
    * - ``NAME.v``
      - routed netlist, without taps, fillers and decaps
@@ -120,12 +124,14 @@ route that repeats R09's.
      -
 
 Each Liberty file is written in a session that loads only its own corner,
-from constraints that hold the clocks alone, with no driving cell, derate or
-uncertainty. The model carries the level's clock insertion in its arcs and
-has no source latency. The tile's model covers both modes. The top's model
-holds ``scan_en`` at 0, so it describes functional mode only. The SRAM timing
-in the top's model rests on the kit's typical-only views derated by 10%, so
-the arcs through the SRAMs are estimates.
+from constraints that hold the clocks alone, with no driving cell or
+uncertainty. The tile's input checks are then measured again with the
+sign-off derates, and its outputs get early arcs (see the tile's model
+below). The model carries the level's clock insertion in its arcs and
+has no source latency. The tile's model covers both modes. The top has one
+model per mode and corner (see the top's timing views below). The SRAM views
+are typical only, and the 10% derate that sign-off puts on their arcs is not
+in the top's models, whose constraints carry no derate.
 
 Sign-off extracts each layout for three corners, slow with max RC, fast with
 min RC and typical. ASAP7 has one set of extraction rules, so the three are
@@ -144,6 +150,134 @@ The slice placement script runs inside the tile's flow before global
 placement. Its check reads the flow's configuration and the tile's
 sign-off limits, so it runs from the repository
 (``sh scripts/check_floorplan.sh DATABASE``).
+
+The top's timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top has two timing models at each corner, one for each sign-off mode.
+Both are written by ``make top-views`` from the database that sign-off reads,
+one session per corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - mode
+     - written from
+   * - ``xte_top_slow.lib``, ``xte_top_typical.lib``, ``xte_top_fast.lib``
+     - functional, ``scan_en`` at 0
+     - ``flow/xte_top/xte_top_views.sdc``
+   * - ``xte_top_shift_slow.lib``, ``xte_top_shift_typical.lib``,
+       ``xte_top_shift_fast.lib``
+     - scan shift, ``scan_en`` at 1, both clocks at 100 MHz
+     - ``flow/xte_top/xte_top_shift_views.sdc``
+
+We write one model per mode because write_timing_model puts no condition on
+an arc. A single model for both modes would have to leave ``scan_en`` free,
+and could then be checked against neither sign-off mode on its own. The SoC
+loads the model of the mode that it times. ``scan_en`` has no arc in either
+model, since each holds it constant. The SoC must treat it as a quasi-static
+input, as the block's flow does (600 ps from the port).
+
+OpenSTA passes no rising edge through the ICG while its SE pin is held at 1,
+which leaves the gated registers without a clock. The shift sessions
+therefore read copies of the SEQ libraries without the condition on the
+ICG's clock arc, as flat timing does. Without them, the shift model lost the
+checks at ``scan_in[4]`` and the arcs of ``scan_out[0]`` to ``scan_out[3]``
+on both of our trials below.
+
+With the copies, the two modes give the same port arcs on our trials, and
+their clock tree arcs differ by less than 0.001 ps. The scan flop keeps its
+D and SI checks in both modes, and the clock gates pass the clock in both.
+
+The models carry the late arrival of each output and no early one, and the
+SoC reads that arc for hold as well. An input check is a scalar, measured
+with an ideal edge at the port. The tile's writer (below) mends both, but it
+is not yet used for the top.
+
+Views against the top's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/top_views.sh`` times the routed top in both modes at SS, TT and FF
+twice, once as the block and once as its view in a shell with the same
+ports. The block is sign-off's netlist and extracted parasitics, with the
+tiles on their Liberty views and the SRAMs on the kit's. Each side is read
+under the constraints that the view is written from, with an ideal edge at
+every input and no load beyond the port's own. The check compares three
+figures at every port and clock edge:
+
+* setup at each input: latest arrival, less the capture clock's delay, plus
+  the register's setup time, worst over the registers it reaches;
+* hold at each input: capture clock's delay, less the earliest arrival, plus
+  the hold time, worst over the registers;
+* arrival at each output: latest arrival from the launching clock edge.
+
+A port and clock edge timed on one side only fails. The early arrival at
+each output is reported but not judged. The check writes a summary and a
+table per port (``build/checks_views/top/``), and exits with 0 on a pass,
+1 on a failure and 2 when it cannot run. Every input path can be given in
+the environment (``TOP_VIEWS_NETLIST``, ``TOP_VIEWS_SPEF``, ``TOP_VIEWS_DIR``,
+``TOP_VIEWS_TILE_VIEWS``), as can the output folder (``TOP_VIEWS_OUT``).
+
+The margin is 0.1 ps for each kind. The view is written from the same
+database, holds every figure to 0.00001 ps, and is read at the port
+capacitance that its output tables are built at, so only rounding may
+separate the two sides. On the tile's own routed views, read the same way,
+the worst difference was 0.001 ps.
+
+Some of the top's nets carry the name of the buffer that drives them (clock
+trunk, delay stages, local clock buffers). OpenSTA then reads their SPEF
+nodes as pins of that buffer and drops their RC, so the check renames them
+in run-time copies of the netlist and parasitics. Names are compared without
+their escapes, since the extraction escapes the dots in a name and the
+netlist does not.
+
+The check has not yet run on sign-off's outputs. We tried it on the route
+database of a top build (``6_final.odb`` before the ECO stage, with its own
+extraction ``6_final.spef`` and a netlist written from it), with views
+written from that database under the same make variables as
+``make top-views`` and the tile's views of the same build. This was a trial,
+not a sign-off run. Every port was timed on both sides (97 inputs with
+``scan_en`` left out, 95 outputs), and the check passed. The two modes gave
+the same figures to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view minus block, worst (ps)
+     - SS
+     - TT
+     - FF
+   * - setup
+     - 0.000
+     - 0.000
+     - 0.000
+   * - hold
+     - -0.001
+     - +0.001
+     - 0.000
+   * - arrival
+     - -0.001
+     - +0.001
+     - +0.001
+   * - early arrival (not judged)
+     - +46.7
+     - +33.2
+     - +24.9
+
+The early arrival is worst at ``pkt_in_ready`` (``fab_clk``) at every
+corner. A receiving register in the SoC sees that output up to 46.7 ps
+earlier at SS (24.9 ps at FF) than the model says, so its hold must be
+checked with that much to spare or against the block's netlist and SPEF.
+
+On the bad input in ``tests/cases/checks/top_views/`` (slow and fast views
+swapped, SS and FF) the check failed with exit 1 in every mode and corner,
+setup by 145.6 ps and output arrival by 302.1 ps. An earlier trial on the
+database after clock tree synthesis, with placement parasitics written to
+SPEF for the block, failed setup and hold at ``scan_in[0]`` to ``scan_in[3]``
+by 2.5 to 3.5 ps. The writer's own placement estimate and its SPEF differ
+on the trunk net to the tiles' clock pins, so such a run is a rehearsal of
+the method and cannot pass the views.
 
 How the top uses the tile's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,72 +305,68 @@ Views against flat timing
 FF twice, once flat and once with the tile as its Liberty view, on the
 netlists and parasitics of the flat timing run (``scripts/flat_timing.sh``),
 which must come first. For every signal pin of every tile it compares the
-worst slack of the register-to-register paths across that pin. Paths from
-and to the top's ports are left out, because their budgets count from a mean
-clock arrival that takes in the tiles' flops only when the design is flat.
-Setup is judged at SS and hold at SS and FF.
+worst slack of the register-to-register paths across that pin: at the pin
+itself on the view, and in the flat design at the loads on the pin's own net
+inside the tile (inputs) or at the top's loads (outputs). Paths from and to
+the top's ports are left out, because their budgets count from a mean clock
+arrival that takes in the tiles' flops only when the design is flat. Setup
+is judged at SS and hold at SS and FF.
 
-The views must read each pin's slack within 15 ps of flat timing for hold and
-22.2 ps for setup. The hold margin is the gap that the tile's port budgets
-keep for what its views do not show, between the earliest output change
-(40 ps) and the input hold budget (25 ps). The setup margin is the quarter of
-the 89 ps crossing gap that is left for wire and derates.
+A view may read less slack than flat timing, which the top's sign-off then
+pays for, but it must not read more than 15 ps above flat timing for hold
+or 22.2 ps for setup. The hold margin is the gap that the tile's port
+budgets keep for what its views do not show, between the earliest output
+change (40 ps) and the input hold budget (25 ps). The setup margin is the
+quarter of the 89 ps crossing gap that is left for wire and derates.
 
 Flat timing joins each net that crosses a tile edge into one parasitic
 network, from the top's wires and the tile's wires on either side of the
-pin. OpenSTA keeps one network for each net of the flat design, so reading the
-two files apart loses one part. Before the nets were joined, flat timing of R10
-read a tile's drain outputs 17 ps early at FF and failed hold by 10.4 ps on 8
-paths into the top's collection registers. With the nets joined, those paths
-hold with 10.1 ps to spare and flat timing of R10 passes.
+pin. OpenSTA keeps one network for each net of the flat design, so reading
+the two files apart loses one part. Both designs are timed without clock
+reconvergence credit. A pin inside a flat tile keeps only part of the credit
+that a path through it gets (at SS, 141.6 ps at the loads of
+``u_tile_3/thru_in_eos`` against 178.7 ps on its one path), while a view's
+pin is an endpoint and keeps all of it.
 
-Both designs are timed without clock reconvergence credit. A pin inside a
-flat tile keeps only part of the credit that a path through it gets (at SS,
-141.6 ps at the loads of ``u_tile_3/thru_in_eos`` against 178.7 ps on its one
-path), while a view's pin is an endpoint and keeps all of it. On the routed
-top of R11 (and of R10, which differed only in the worst setup figure, +63.7
-ps) the agreement still fails, with flat timing on joined nets as the
-reference:
+The tile's model
+~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+``write_timing_model`` alone gave views that read up to 35.2 ps more hold
+slack than flat timing at SS, 21.5 ps at FF and 64.0 ps more setup slack at
+SS (R11). It sets the derates aside, measures each input check with an ideal
+edge at the clock pin, and gives each output only its late arrival. The top
+derates delays but never check values, its tree reaches each tile with a
+clock slew of its own (54 ps at tile 0 at SS on R12's route), and OpenSTA reaches a tile output up to
+23 ps sooner in its early analysis than in its late one, with no derate.
 
-   * - views minus flat (ps)
-     - SS mean
-     - SS worst
-     - FF mean
-     - FF worst
-   * - hold
-     - +20.4
-     - +35.2
-     - +12.7
-     - +21.5
-   * - setup
-     - +22.8
-     - +64.0
-     - +12.2
-     - +26.5
+``flow/views.tcl`` therefore writes the model in two steps. It first writes
+it with ``write_timing_model``, and then measures each input's setup and
+hold again on the routed tile with the sign-off derates on (0.95 early and
+1.05 late), at data transitions of 0 to 160 ps and clock transitions of 0
+to 120 ps, and writes them as tables over both. Each output gets two clocked
+arcs, one at its late and one at its early arrival, both as tables over the
+clock transition and the load. Liberty has no early and late value for one
+arc, so the two arcs carry the conditions ``core_clk`` and ``!core_clk``.
+A timer enables both, since the clock is never constant, and takes the later
+for setup and the earlier for hold. OpenSTA and OpenROAD both read them so,
+and Yosys ignores them. The writer measures the checks once more without
+derates at the grid's first point and stops when they differ from
+``write_timing_model``'s own values by more than 0.5 ps. On the bad input in
+``tests/cases/checks/views/input_transition.sh`` (view constraints that give
+every input a 40 ps transition) it stops, with a difference of 8.6 ps.
 
-The views read optimistic for three reasons:
+The SoC reads these arcs with its own derates, which apply to the arcs as
+they do to the tile's cells. The check tables already hold the tile's 5%
+derates, since a timer does not derate a check value.
 
-* write_timing_model sets the derates aside while it measures, so an
-  input's setup and hold values leave out the 5% derates on the clock tree
-  and the logic inside the tile.
-* It gives each output the late arrival of its registers, and the top reads
-  that arc for hold too.
-* An input's setup and hold values are scalars, measured with an ideal edge
-  at the pin. At the top, ``u_tile_0/del_in_b[14]`` is driven by an INVx1
-  through the pin's wire, and flat timing finds the tile's first buffer 59 ps
-  slow at SS.
+Trial on R12's route
+~~~~~~~~~~~~~~~~~~~~
 
-A fourth cause showed in the probes below: the tile's views are written with
-an ideal edge on the clock port, while the top's tree reaches each tile's
-clock pin with a slew that delays the tile's own insertion.
-
-Probes with other writers, on the routed top of R11 unless named (worst and
-mean of views minus flat, in ps; margins 22.2 setup and 15 hold). None of
-these writers is part of the flow, since a change of the tile's views
-rebuilds the top; the last one is kept in scripts/probes/view_model.tcl.
+The top has not yet been built on these views. We compared them with flat
+timing on the route database of R12 (``6_final.odb`` before the ECO stage,
+with its own extraction), a top that was built on R11's views. The same run
+with R11's writer is given for comparison (highest views minus flat, in ps,
+func mode; shift mode gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -245,87 +375,35 @@ rebuilds the top; the last one is kept in scripts/probes/view_model.tcl.
      - setup SS
      - hold SS
      - hold FF
-   * - write_timing_model (R11's views)
-     - +64.0 / +22.8
-     - +35.2 / +20.4
-     - +21.5 / +12.7
-   * - input checks measured again with the derates on, outputs at their
-       early arrival at FF (R10)
-     - +51.5 / +12.0
-     - +22.4 / +9.4
-     - -12.3 / -2.1
-   * - the same, with each input check as a table over six input transitions
-     - +19.9 / +4.5
-     - +40.9 / +15.6
-     - +19.0 / +0.8
-   * - the same, with a clock port transition of 25 ps at SS and 15 ps at FF
-     - +22.3 / +3.2
-     - +33.2 / +15.6
-     - +15.6 / +0.8
-   * - the same, with outputs at their early arrival at SS too
-     - +33.3 / +18.5
-     - +33.2 / +2.1
-     - +15.6 / +0.8
-   * - transition tables, clock port at 50 ps (SS) and 30 ps (FF), outputs
-       early at FF only
-     - +28.0 / +2.4
-     - +27.1 / +15.6
-     - +12.8 / +0.8
+   * - ``write_timing_model`` (R11's views)
+     - +48.7
+     - +35.2
+     - +21.5
+   * - the flow's writer
+     - +5.7
+     - +3.2
+     - +1.4
+   * - margin
+     - 22.2
+     - 15.0
+     - 15.0
 
-What the probes show: input transition tables take most of the setup
-difference (``u_tile_0/del_in_b[14]``, driven by an INVx1 in the top); the
-clock port's transition moves every input's hold value (``u_tile_0/cur_in_b[14]``
-from +40.9 to +27.1 ps as it goes from 0 to 50 ps at SS); and one Liberty
-view per corner cannot give the outputs both their late arrival for setup
-and their early arrival for hold, so at SS either the mean hold or the setup
-difference stays near 15 to 18 ps. A writer that meets both margins needs
-check tables indexed by the clock pin's transition as well, the top's own
-clock transition at each tile pin, and separate early and late views of the
-outputs. That is open.
+With the flow's writer the highest figures are at the drain outputs of tile
+5 and the east outputs of tile 7, the means are +1.8 ps (setup) and +1.7 ps
+(hold) at SS, and the views never read more than 6.8 ps below flat timing.
+The views agreement therefore passes on this trial. With the corners of the
+flow's views swapped, the same run fails (hold at SS +152.4 ps).
 
-Before the top was routed, on a
-test chain of eight R08 tiles with registers at both ends, no wire between
-them and an ideal clock, ``scripts/views_agreement.sh`` failed, because the
-views read hold up to 69 ps better than flat timing did (func mode, shift
-alike; 1,272 input and 413 output pins):
+An earlier form of the check took the flat slack of a tile input at every
+load inside the tile on the top's net. The feeder drives ``cur_in`` and
+``del_in`` of tile 0 from one net, so each of those pins took the other's
+paths too. Those pins read up to 26.7 ps more hold slack and 29.5 ps more
+setup slack on the views than flat timing, a difference of the check alone. The check
+now takes only the loads on the pin's own net inside the tile.
 
-.. list-table::
-   :header-rows: 1
-
-   * - views minus flat (ps)
-     - SS mean
-     - SS worst
-     - FF mean
-     - FF worst
-   * - hold, tile inputs
-     - +22.4
-     - +37.2
-     - +13.7
-     - +23.2
-   * - hold, tile outputs
-     - +30.0
-     - +69.3
-     - +21.3
-     - +53.8
-   * - setup, tile inputs
-     - +16.8
-     - +27.8
-     - +9.2
-     - +16.1
-   * - setup, tile outputs
-     - -16.5
-     - -68.7
-     - -13.7
-     - -41.4
-
-The worst pins on the outputs are the drain port's. A model has one table an
-arc, taken from the late analysis, and the top reads it for early paths too.
-For ``thru_out_a[0]`` of the R08 tile alone at SS without derates, the early
-analysis reaches the pin 14 ps before the late one (341.5 against 355.5 ps,
-9 ps of it in the clock tree), and the model holds 355.2 ps. At the top the
-5% derates then apply to the model's arc as a whole, not to the tile's tree.
-
-Until the views agree, timing across a tile's edge is signed off by flat
-timing alone. The top's model is written the same way, so hold at the block's own
-ports will read better on it than inside the block. By how much has not been
-measured.
+Until a ``make signoff`` has built the top on these views and the check has
+passed on its sign-off outputs, timing across a tile's edge is signed off by
+flat timing. The top's own models are still written by ``write_timing_model``
+alone, so hold at the block's outputs reads better on them than inside the
+block. The early arrivals that they leave out are given with the top's
+timing views above.

@@ -26,7 +26,8 @@ tile-abstract:
 TOP_WORK = $(XTE_ROOT)/build/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/xte_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/xte_top/base
-TOP_SDC_FILES = $(wildcard $(XTE_ROOT)/flow/xte_top/xte_top_*.sdc)
+# The view-writing constraints are read only when the views are written.
+TOP_SDC_FILES = $(filter-out %_views.sdc,$(wildcard $(XTE_ROOT)/flow/xte_top/xte_top_*.sdc))
 TOP_ORFS = $(TOP_MAKE) DESIGN_CONFIG=$(XTE_ROOT)/flow/xte_top/config.mk WORK_HOME=$(TOP_WORK) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -95,7 +96,12 @@ TOP_VIEWS = $(TOP_WORK)/views
 TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO)/6_final.odb),$(TOP_ECO),$(TOP_RESULTS))
 
 # A session that stops part way can leave some of its views written, so the
-# folder is cleared first and each view is looked for at the end.
+# folder is cleared first and each view is looked for at the end. Each corner
+# has a timing model per mode, xte_top_CORNER.lib for functional mode and
+# xte_top_shift_CORNER.lib for scan shift.
+TOP_VIEW_NAMES = xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_shift.sdc \
+	$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_shift_$(corner).lib xte_top_$(corner).spef)
+
 top-views: top-final
 	test ! -f $(TOP_ECO)/6_final.odb || test $(TOP_ECO)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
 		{ echo "$(TOP_ECO)/6_final.odb is older than the route: run make top-eco"; exit 1; }
@@ -104,14 +110,15 @@ top-views: top-final
 	for corner in slow typical fast; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 			XTE_VIEW_CORNER=$$corner XTE_ODB=$(TOP_VIEW_SOURCE)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_shift_$$corner \
+			XTE_VIEW_CORNER=$$corner XTE_MODEL_MODE=shift XTE_ODB=$(TOP_VIEW_SOURCE)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 	for mode in func shift; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/views.tcl RUN_LOG_NAME_STEM=7_views_$$mode \
 			XTE_VIEW_CORNER=slow XTE_VIEW_MODE=$$mode XTE_ODB=$(TOP_VIEW_SOURCE)/6_final.odb XTE_VIEW_DIR=$(TOP_VIEWS) || exit 1; \
 	done
 	cp $(TOP_VIEW_SOURCE)/6_final.gds $(TOP_VIEWS)/xte_top.gds
-	for view in xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_shift.sdc \
-		$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_$(corner).spef); do \
+	for view in $(TOP_VIEW_NAMES); do \
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # ECO ON THE ROUTED TOP

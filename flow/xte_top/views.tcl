@@ -7,6 +7,45 @@ source $::env(PLATFORM_TCL)
 # libraries include the SRAM and tile views.
 set corner $::env(XTE_VIEW_CORNER)
 set libraries [dict get [list slow $::env(SLOW_LIB_FILES) typical $::env(XTE_TYPICAL_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+
+# MODEL MODE
+# A timing model describes one mode, functional unless XTE_MODEL_MODE says
+# shift. XTE_VIEW_MODE instead makes the session write that mode's SDC.
+set model_mode func
+if {[info exists ::env(XTE_MODEL_MODE)]} {
+  set model_mode $::env(XTE_MODEL_MODE)
+}
+if {$model_mode ni {func shift}} {
+  utl::error FLW 973 "XTE_MODEL_MODE is $model_mode, not func or shift."
+}
+set shift_model [expr {$model_mode eq "shift" && ![info exists ::env(XTE_VIEW_MODE)]}]
+
+# OpenSTA passes no rising edge through the ICG while SE is held at 1, which
+# would leave every gated register out of the shift model. Its session reads
+# copies of the SEQ libraries without the condition on that clock arc.
+if {$shift_model} {
+  set copies $::env(OBJECTS_DIR)/views_liberty
+  file mkdir $copies
+  set read {}
+  foreach library $libraries {
+    if {[string match asap7sc7p5t_SEQ_* [file tail $library]]} {
+      set file [open $library]
+      set text [read $file]
+      close $file
+      set dropped [regsub -all {(timing_type : combinational_fall;[ \t]*\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*\n} $text {\1} text]
+      if {!$dropped} {
+        utl::error FLW 984 "No ICG clock condition found in $library."
+      }
+      set library $copies/[file tail $library]
+      set file [open $library w]
+      puts -nonewline $file $text
+      close $file
+      utl::info FLW 972 "Read $library without $dropped ICG clock conditions."
+    }
+    lappend read $library
+  }
+  set libraries $read
+}
 foreach library $libraries {
   read_liberty $library
 }
@@ -36,6 +75,13 @@ if {[info exists ::env(XTE_VIEW_MODE)]} {
   write_sdc -no_timestamp $view_dir/xte_top_$::env(XTE_VIEW_MODE).sdc
 
 # TIMING MODEL
+# The functional model is named by its corner alone (xte_top_slow.lib), the
+# shift model by mode and corner (xte_top_shift_slow.lib).
+} elseif {$shift_model} {
+  read_sdc flow/xte_top/xte_top_shift_views.sdc
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name xte_top_shift_$corner $view_dir/xte_top_shift_$corner.lib
 } else {
   read_sdc flow/xte_top/xte_top_views.sdc
   set_propagated_clock [all_clocks]
@@ -53,7 +99,7 @@ if {[info exists ::env(XTE_VIEW_MODE)]} {
 # The routed netlist leaves out the cells without logic. The LVS netlist keeps
 # taps, fillers and decaps, with every supply pin.
 set block [ord::get_db_block]
-set typical [expr {$corner eq "typical" && ![info exists ::env(XTE_VIEW_MODE)]}]
+set typical [expr {$corner eq "typical" && $model_mode eq "func" && ![info exists ::env(XTE_VIEW_MODE)]}]
 if {$typical} {
   set physical {}
   foreach inst [$block getInsts] {
