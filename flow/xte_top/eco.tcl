@@ -219,81 +219,46 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 980 "Routing $rerouted changed nets again."
+
+# NETS ON SECOND-METAL PINS
+# The D and SI pins of the scan flop have a shape on M2, and the earlier
+# route reached many of them by an M2 wire that ends inside that shape, away
+# from the pin's access point (R12: SI of u_solver.u_mac_a.total[29] at
+# x 264465 against its access point at 264393). When a repair pass takes up
+# such a net and its window holds the wire's end but not the access point,
+# the router stops with DRT-1231 (R11, R12). Every net on such a pin is
+# therefore routed again here, so that the router's own wires reach those
+# pins at their access points.
+set second_metal {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+            dict set second_metal [$master getName]/[$mterm getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $second_metal [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+      break
+    }
+  }
+}
+utl::info FLW 981 "Routing $cleared more nets that reach a pin with a shape on M2 ([dict size $second_metal] such pins in the library)."
 global_route -end_incremental
 global_connect
 
-# DETAILED ROUTE
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# A route can stop on a pin without access point (DRT-1231), on a cell that
-# the ECO did not touch. The first time, the nets of that cell and of every
-# cell within 3 um of it lose their wires and the route starts again. The
-# second time, every signal wire goes and the route starts from the guides,
-# which R10 needed and which took 100 minutes there.
-proc clear_around {block inst margin} {
-  set box [$inst getBBox]
-  set units [$block getDbUnitsPerMicron]
-  set x0 [expr {[$box xMin] - $margin * $units}]
-  set y0 [expr {[$box yMin] - $margin * $units}]
-  set x1 [expr {[$box xMax] + $margin * $units}]
-  set y1 [expr {[$box yMax] + $margin * $units}]
-  set cleared 0
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  return $cleared
-}
-
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr attempt
-  set inst "NULL"
-  if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> blocked]} {
-    set inst [$block findInst $blocked]
-  }
-  if {$attempt == 1 && $inst ne "NULL"} {
-    set cleared [clear_around $block $inst 3.0]
-    utl::warn FLW 972 "Detailed route stopped ($message) on $blocked; routing the $cleared nets within 3 um of it again."
-  } elseif {$attempt <= 2} {
-    utl::warn FLW 974 "Detailed route stopped ($message); routing every signal net again."
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  } else {
-    utl::error FLW 973 "Detailed route stopped a third time ($message)."
-  }
-}
-
-# Rerouted nets can break the antenna rules again.
-if {[check_antennas]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
-}
-if {![design_is_routed]} {
-  error "The ECO left unrouted nets."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_placed.sdc

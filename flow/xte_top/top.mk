@@ -123,10 +123,12 @@ top-views: top-final
 
 # ECO ON THE ROUTED TOP
 # Repair on the routed database with its own extracted parasitics, as a flow
-# variant of its own. The flow's final report and GDS merge then run on it.
-# Its database is the top's signed-off one.
+# variant of its own, then its detailed route in a session of its own
+# (5_eco_placed.odb between them), which fails on any violation left. The
+# flow's final report and GDS merge then run on it. Its database is the top's
+# signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
-TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl
+TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
 
 top-eco: top-final
 	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
@@ -138,6 +140,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $(TOP_ECO)/6_final.odb
