@@ -206,3 +206,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (sign-off, windows drawn)
      - 3,504.5 tile, 6,072.5 top
      - r11_make_signoff.rst
+   * - R12
+     - tile
+     - 6b7db9c, new machine, empty build folder
+     - GDS, sign-off (8 threads); new view writer tried on its database
+     - +5.0 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,504.5
+     - r12_views_and_eco.rst
+   * - R12
+     - top
+     - 6b7db9c (route), then the ECO sessions of 976f74f by hand
+     - route as R09 (12 threads); views agreement and top views tried on it; ECO route past its third pass, not finished when recorded
+     - +3.3 (flow, route)
+     - 0
+     - 31 hold misses (flow, route), as R09
+     - 0
+     - 0 (route); ECO route not finished
+     - as R09
+     - r12_views_and_eco.rst

@@ -30,14 +30,44 @@ not been run. `signoff run --release` on R11's build, in this repository where t
 locked limits and the recorded figures are compared, gave `SIGNOFF PASS` at
 both levels (tile 28 checks passed, top 30, nothing open).
 
-Every own check of R11 passes except one: the tile's timing views do not
+Every own check of R11 passes except one: the tile's timing views did not
 agree with flat timing within the stated margins (scripts/views_agreement.sh).
 They read up to 35.2 ps more hold slack than flat timing at SS and 21.5 ps at
 FF, and 64.0 ps more setup slack at SS, against margins of 15 and 22.2 ps.
 Timing across the tile edges is met in flat timing, which passes on R11
-(hold +2.4 ps at FF), but a user who times the top on the tile's Liberty
-views alone gets optimistic figures across the tile edges. The miss stays in
-signoff/pending after three attempts, with its figures and causes.
+(hold +2.4 ps at FF). The miss stays in signoff/pending until a new
+`make signoff` shows the mended views (below).
+
+### Since release 1.0
+
+Work toward release 1.1 has landed, but no `make signoff` has run on it, so
+the signed-off databases and figures are still R11's. Run R12
+(runs/r12_views_and_eco.rst) rebuilt the tile and the top's route at
+6b7db9c, to R08's and R09's figures, and tried the changes on that route:
+
+- The tile's views are written by the flow with input checks measured again
+  under the sign-off derates, as tables over the data and the clock
+  transition, and with a late and an early arc at each output
+  (flow/views.tcl). The views agreement now takes a tile input's flat slack
+  at the loads on the port's own net, and judges only slack that the views
+  read above flat timing. On R12's route, a top still built on R11's views,
+  the new views pass: setup at SS +5.7 ps, hold at SS +3.2 ps and at FF
+  +1.4 ps at most, against 22.2 and 15 ps. R11's views fail the same run
+  (+48.7, +35.2, +21.5).
+- The top has a shift-mode timing model at each corner beside the functional
+  one (`make top-views`), and scripts/top_views.sh compares both modes'
+  models with the top's own timing at SS, TT and FF within 0.1 ps. It passed
+  on R12's route database (worst 0.001 ps) and fails on swapped corners; it
+  has not run on sign-off's outputs.
+- The ECO stage is two sessions, and its route runs once, with no retry and
+  no full reroute, and fails on any violation that the router leaves. The
+  R11 edits on R12's route stopped there as in R11 (DRT-1231 at the third
+  pass on the same pin); the record gives the cause we found and the trial of
+  the fix. The cause is the earlier route's M2 wires that end inside a pin's
+  M2 shape (the scan flop's D and SI) away from its access point. The ECO
+  now routes every net on such a pin again, and on R12's route the route then
+  went past the third pass. Its passes left 16,774, 2,111 and 1,621 violations; the route was still converging when these notes landed (record R12). The stop on violations fails as it
+  should on tests/cases/checks/eco/ (629 violations).
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
 From here on an RTL change needs a reason from a report, a review finding or a
@@ -77,30 +107,36 @@ Closed:
   simulation pass on the RTL and on the routed netlists of both levels (R11).
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
-  views agreement (1), scan shift (12) and four-state (3).
+  views agreement (1), the tile's view writer (1), the top's views (1), scan
+  shift (12) and four-state (3). The cases of the view writer and of the
+  top's views were run on R12's build, the others on R11's.
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
 
-- The tile's views against flat timing (above; figures and causes in the
-  integration notes). Probe writers on R11 (scripts/probes/view_model.tcl)
-  with derated input checks as tables over the input transition, a clock
-  port transition and early fast-corner outputs brought setup at SS to
-  +19.9 ps and hold at FF to +12.8 ps, but none met every margin: hold at SS
-  stayed at +27.1 ps or more, since one view per corner cannot carry both
-  the early and the late output arrival, and the checks are not indexed by
-  the clock's transition. No writer is in the flow, since a change of the
-  tile's views rebuilds the top (six hours).
+- The tile's views against flat timing: mended on a trial (above), open until
+  a `make signoff` builds the top on the new views and the check passes on
+  its sign-off outputs.
+- The top's own models give each output only its late arrival and each input
+  one check value. The early arrival is up to 46.7 ps sooner at SS
+  (`pkt_in_ready`, R12 trial), which the integration notes give for the
+  SoC's hold checks. The tile's writer handles both, but is not yet used for
+  the top.
 - DRC by sample: sign-off's deck ran on 210 of the top's 1,050 windows and 36
   of the tile's 66. Four more draws at each level (`--seed 1` to `4`) passed
   on R11's build as well (runs/r11_make_signoff.rst). Windows that no draw
   took were not checked.
 - The ECO's detailed route of R11 stopped twice on register pins of the
   solver's multiplier without access point, and then routed every signal net
-  again (106 minutes for the stage). It left 2,192 router reports (2,067 of
-  them spacing on clock nets, 53 shorts), which sign-off's routing, LVS and
-  DRC do not see; their cause, and why the router loses these access points,
-  were not found.
+  again (106 minutes for the stage), leaving 2,192 router reports (2,067 of
+  them spacing on clock nets, 53 shorts) that sign-off's routing, LVS and
+  DRC do not see. That full reroute is no longer in the flow; the reports it
+  left were not traced further.
+- The mended ECO route (every net on an M2 pin routed again, 12,227 nets in
+  all) went past the pass where R11 stopped, on R12's route. How it ends, and the stage's time and timing, are not yet recorded, and no sign-off ran on it.
+- Release 1.1 needs one `make signoff` from a clean checkout of the release
+  commit: the top built on the new tile views, the ECO stage, both levels'
+  sign-off and every own check, then `signoff run --release`.
 - The routed registers' clock arrivals spread over 166.8 ps at SS (flat
   timing, R11), against 76.7 ps on the tree step's estimate, because the tree
   is balanced on clock wires estimated on M5.
@@ -158,7 +194,8 @@ the flow's own timer at SS for setup and FF for hold.
 | power | | tile 15.88 mW on the workload at TT; top with its tiles 178.4 mW (sign-off, SRAM part an estimate) | R11 |
 | clock tree, tile | | skew 22.3 ps (flat timing of the tile) | R11 |
 | clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 2.0 ps before (SS) and 16.7 ps after (FF) the tiles' flops; SRAM clocks 46.0 to 69.4 ps early at SS (window 37.8 to 82.2); register clock spread 166.8 ps at SS | R11 |
-| views against flat timing | within 15 ps hold, 22.2 ps setup | hold +35.2 ps at SS, +21.5 ps at FF; setup +64.0 ps at SS (**missed**) | R11 |
+| views against flat timing | within 15 ps hold, 22.2 ps setup | hold +35.2 ps at SS, +21.5 ps at FF; setup +64.0 ps at SS (**missed**); with the new writer on R12's route, a trial: hold +3.2 and +1.4 ps, setup +5.7 ps | R11, R12 |
+| top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most, a trial on R12's route database | R12 |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R11 floorplan checks |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R11 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
@@ -218,7 +255,7 @@ check has bad inputs in tests/cases/checks/ on which it was seen to fail.
 | tb/ | top-level testbench; unit tests in tb/unit/; benches of the own checks in tb/checks/ |
 | model/ | reference model, vector generator and the model's self-checks |
 | tests/cases/ | generated vectors of the bench runs; bad inputs of the own checks in tests/cases/checks/ |
-| scripts/ | own checks: floorplan, flat timing, views agreement, scan shift, four-state; scripts/probes/: the view writer probe, not used by the flow |
+| scripts/ | own checks: floorplan, flat timing, views agreement, the top's views, scan shift, four-state |
 | flow/ | ORFS settings and Tcl hooks by level, constraints by level and mode |
 | signoff/ | locked limits, sign-off configurations, open items |
 | doc/ | specification, interface, review table, integration notes |
