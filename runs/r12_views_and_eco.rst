@@ -177,7 +177,36 @@ pins) and the route session:
 
 The third pass, where ECO1 and ECO3 stopped, went through without DRT-1231,
 and the counts follow R09's own route (14,761, 2,487, 1,508 on its first
-three passes). The route was still running, at its fourth pass, when this record was written. How it ends, the stage's time and the timing after it are not recorded here.
+three passes). The route ended clean, with an empty report from the router and no antenna violation:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 58.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0987] The ECO route ends with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - router's reports at the end
+     - minutes
+   * - R11 (stops, then every signal net routed again)
+     - 2,192: 2,086 metal spacing, 53 shorts, 20 cut spacing, 19 rechecks, 14 end-of-line
+     - 106
+   * - R12 ECO1 (R11's edits, route once)
+     - stopped at the third pass (DRT-1231)
+     - about 25
+   * - R12 ECO4 (nets on M2 pins routed again)
+     - 0
+     - 80 (edits 4, route 76, beside other runs)
+
+The reports that R11 left came from its full reroute, which the flow no
+longer has; they were not traced further. The timing of ECO4's database,
+its GDS and its sign-off were not run before this record was written.
 
 ECO4's edit session was started from the script with one more table of the
 cells' first places, which no later step read; the committed script leaves
@@ -193,7 +222,8 @@ What R12 shows
   within 5.7 ps on R12's route, once the check takes each port's own loads.
 - The ECO route's stop on DRT-1231 comes from wires of the earlier route that
   end inside an M2 pin shape away from its access point, not from the cells
-  that the ECO placed.
+  that the ECO placed. With every net on such a pin routed again, the ECO's
+  route runs once and ends with no violation.
 
 Not done in R12
 ---------------

@@ -220,11 +220,11 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R12
      - top
      - 6b7db9c (route), then the ECO sessions of 976f74f by hand
-     - route as R09 (12 threads); views agreement and top views tried on it; ECO route past its third pass, not finished when recorded
+     - route as R09 (12 threads); views agreement and top views tried on it; ECO (edits and route on M2-pin nets) ended with 0 violations; no sign-off on it
      - +3.3 (flow, route)
      - 0
      - 31 hold misses (flow, route), as R09
      - 0
-     - 0 (route); ECO route not finished
+     - 0 (route); 0 after the ECO route (router)
      - as R09
      - r12_views_and_eco.rst

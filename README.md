@@ -66,7 +66,7 @@ the signed-off databases and figures are still R11's. Run R12
   the fix. The cause is the earlier route's M2 wires that end inside a pin's
   M2 shape (the scan flop's D and SI) away from its access point. The ECO
   now routes every net on such a pin again, and on R12's route the route then
-  went past the third pass. Its passes left 16,774, 2,111 and 1,621 violations; the route was still converging when these notes landed (record R12). The stop on violations fails as it
+  went past the third pass and ended with no violation after seven passes (16,774, 2,111, 1,621, 58, 8, 8 and 0), and no antenna violation. The route session took 76 minutes beside other runs, the edits 4 (R11's stage: 106 minutes with its stops and full reroute). The stop on violations fails as it
   should on tests/cases/checks/eco/ (629 violations).
 
 **RTL freeze** is declared at commit d9a8a68, whose RTL is that of 113ad52.
@@ -133,7 +133,7 @@ Open:
   DRC do not see. That full reroute is no longer in the flow; the reports it
   left were not traced further.
 - The mended ECO route (every net on an M2 pin routed again, 12,227 nets in
-  all) went past the pass where R11 stopped, on R12's route. How it ends, and the stage's time and timing, are not yet recorded, and no sign-off ran on it.
+  all) went past the pass where R11 stopped, on R12's route. It ended with no violation (R12), but its timing and sign-off are not yet recorded.
 - Release 1.1 needs one `make signoff` from a clean checkout of the release
   commit: the top built on the new tile views, the ECO stage, both levels'
   sign-off and every own check, then `signoff run --release`.
