@@ -204,9 +204,28 @@ three passes). The route ended clean, with an empty report from the router and n
      - 0
      - 80 (edits 4, route 76, beside other runs)
 
+The flow's final report on ECO4's database (its own extraction and corners,
+not sign-off):
+
+::
+
+    worst slack max 8.28
+    tns max 0.00
+    setup violation count 0
+    hold violation count 1
+    max slew violation count 0
+    max cap violation count 0
+
+.. image:: pictures/xte_top_r12_eco_final.png
+
+The top after ECO4's route, from the flow's final report
+(final_all.webp.png, ``convert -resize 1000x -colors 64``). No router report
+is left to mark.
+
 The reports that R11 left came from its full reroute, which the flow no
-longer has; they were not traced further. The timing of ECO4's database,
-its GDS and its sign-off were not run before this record was written.
+longer has; they were not traced further. The hold miss in the flow's report
+was not looked at, and ECO4's GDS and sign-off were not run before this
+record was written.
 
 ECO4's edit session was started from the script with one more table of the
 cells' first places, which no later step read; the committed script leaves
