@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=contention"
+      "+test=contention",
+      "+test=commits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1026,6 +1026,29 @@ def run_contention(tile_lags):
     return run
 
 
+# COMMIT writes arrive faster than a commit takes while eight sectors end back
+# to back. No template is written after the first commit, so each repeated
+# commit computes the held adjugate again, and the records do not depend on
+# how the commits and solves are ordered.
+COMMIT_PERIOD = 150
+
+
+def run_commits(tile_lags):
+    run = Run("commits", tile_lags, 1212)
+    run.setup([9])
+    run.idle_until(700)
+    ends = []
+    for offset in np.linspace(-0.3, 0.3, 8):
+        ends.append(run.sector(1024, 9, float(offset))[1])
+    last_commit = ends[-1] + SECTOR_WINDOW
+    run.idle_until(last_commit + 3 * COMMIT_WINDOW)
+    for cycle in range(ends[0], last_commit + 1, COMMIT_PERIOD):
+        run.send(xm.write_packet(xm.REG_COMMIT, [1]), at=cycle)
+        run.packets[-1].classes.discard("solve")
+    run.send(xm.status_packet(), at=last_commit + 3 * COMMIT_WINDOW)
+    return run
+
+
 # The testbench sweeps each kind of reset over 14 fab cycles from the header
 # of a cut READ and 12 from the header of its response, one cycle a reset.
 RESET_ITERATION = 400
@@ -1167,6 +1190,7 @@ RUNS = {
     "templates": run_templates,
     "context": run_context,
     "contention": run_contention,
+    "commits": run_commits,
     "reset_core": run_reset_core,
     "reset_fabric": run_reset_fabric,
     "reset_both": run_reset_both,

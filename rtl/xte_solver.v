@@ -69,6 +69,7 @@ genvar index;
 reg  [3:0] phase;
 reg        commit_mode;
 reg        commit_pending;
+reg        commit_yield;           // a waiting solve goes ahead of a repeated commit
 reg        solve_active;
 reg        bank_done;
 reg        template_done;
@@ -81,7 +82,10 @@ reg  [2:0] adjust_pair;
 wire accept = solve_valid & solve_ready;
 wire collecting = (phase == GROUPS) | (phase == COLLECT);
 
-assign solve_ready = (phase == IDLE) & ~record_valid & ~commit_pending;
+// A COMMIT that arrives while a commit runs sets commit_pending again. A solve
+// that is waiting when that commit ends is taken first, so a stream of COMMIT
+// writes can delay a solve by at most one commit.
+assign solve_ready = (phase == IDLE) & ~record_valid & (~commit_pending | commit_yield);
 assign solver_bank_pending = solve_active & ~bank_done;
 assign sol_bank_claim = solver_bank_pending;
 assign sol_tpl_claim = (solve_active & ~template_done) | commit_pending | commit_mode;
@@ -585,6 +589,7 @@ always @(posedge core_clk) begin
         phase <= IDLE;
         commit_mode <= 1'b0;
         commit_pending <= 1'b0;
+        commit_yield <= 1'b0;
         solve_active <= 1'b0;
         bank_done <= 1'b0;
         template_done <= 1'b0;
@@ -620,13 +625,15 @@ always @(posedge core_clk) begin
             IDLE: begin
                 if (accept) begin
                     phase <= SOLVE_WAIT;
+                    commit_yield <= 1'b0;
                     solve_active <= 1'b1;
                     bank_done <= 1'b0;
                     template_done <= 1'b0;
                 end
-                else if (commit_pending) begin
+                else if (commit_pending & ~(commit_yield & solve_valid)) begin
                     phase <= COMMIT_WAIT;
                     commit_mode <= 1'b1;
+                    commit_yield <= 1'b0;
                     commit_pending <= commit_request;
                 end
             end
@@ -737,6 +744,7 @@ always @(posedge core_clk) begin
                     if (adjust_pair == 3'd5) begin
                         phase <= IDLE;
                         commit_mode <= 1'b0;
+                        commit_yield <= solve_valid;
                         templates_uncommitted <= template_written;
                     end
                     else

@@ -1136,7 +1136,7 @@ initial begin
     random_state = 32'(seed) ^ 32'h9e37_79b9;
     if (random_state == 0)
         random_state = 32'h1;
-    measure_latency = test_name == "workload";
+    measure_latency = test_name == "workload" || test_name == "commits";
     $display("run %s: core_clk %0.4f ns, fab_clk %0.3f ns, pattern %0d, TILE_LAGS %0d, seed %0d",
              test_name, core_period, fab_period, pattern, tile_lags, seed);
 
