@@ -91,10 +91,13 @@ Top ports
      - chains 0 to 3 on core_clk, chain 4 on fab_clk
 
 Every output comes from a register, and ``pkt_in_ready`` and ``pkt_out_valid``
-are also gated by the fabric's own reset, so no transfer completes while it is
-asserted. ``pkt_out_valid`` stays 1 and the word stays
+are also gated by the fabric's own reset, so no transfer completes while the
+fabric logic is in reset (from 4 ``fab_clk`` cycles after ``fab_rst_n`` falls,
+see Resets). ``pkt_out_valid`` stays 1 and the word stays
 unchanged until it is taken, and a packet's words leave back to back whenever
 ``pkt_out_ready`` is 1. ``pkt_in_valid`` may fall between words of a packet.
+Once ``pkt_in_valid`` is 1, it stays 1 with the word unchanged until the word
+is taken.
 
 Tile ports
 ----------
@@ -149,6 +152,11 @@ Tile ports
      - four scan chains
 
 East pins sit at the heights of their west twins, in the same bit order.
+
+``cur`` carries a sector's start and end on different words. A capture replaces
+the whole drain chain at the end of cycle c + 3, so every word of the previous
+sector must have been read from ``drain_data`` by then, and ``drain_shift`` in
+that cycle is ignored.
 
 Packets
 -------
@@ -346,7 +354,7 @@ Address map
      - STATE
      - RO
      - 0x1
-     - 0 uncommitted, 1 commit in progress, 2 solve in progress, 3 averaging in progress
+     - 0 uncommitted, 1 commit in progress (set from a COMMIT write until every commit that it asked for has ended), 2 solve in progress (clear while a finished record waits for room in the output FIFO), 3 averaging in progress
    * - 0x10
      - STATUS0
      - RO
@@ -401,20 +409,22 @@ When accesses meet
      - held until the solve's last profile read or the commit's end, then done
    * - COMMIT during a solve
      - starts when the solve's arithmetic ends, ahead of waiting template writes; the next solve waits for it
+   * - COMMIT during a commit
+     - done again after the running commit ends; a solve that is waiting at that end goes first
    * - solve starting while a template request runs
      - waits for the request to end
    * - WRITE or READ of a running bank during an averaging update or a solve's bank reads
      - held until the banks are released, so a write is never lost between a read and its write-back; an averaging or solve does not start while such a request runs
    * - VALID_CLEAR during an averaging update
-     - applied after the update ends
+     - applied after the update ends; a READ of VALID before then still shows the bit
    * - READ of the snapshot during a drain
-     - held until the drain's last write; the drain is never delayed
+     - each word is held until the drain's last write, so a burst that meets a drain can return the old words and then the new ones; the drain is never delayed
    * - READ of a snapshot slot being averaged
      - either order; the data is the sector's, since averaging only reads
    * - estimate record and read response ready in the same cycle
      - the record goes first; packets never interleave
    * - record ready while the output FIFO has fewer than 3 free words
-     - the record waits in the solver, no new solve starts, and template writes still proceed
+     - the record waits in the solver, no new solve starts, and template writes still proceed; the output register holds one word beyond the FIFO
    * - end of sector while every slot is full
      - the sector is dropped and counted, its sequence number is skipped
 
@@ -427,7 +437,7 @@ Resets
    * - case
      - outcome
    * - ``core_rst_n`` asserted
-     - core logic, registers, counters and valid bits reset after 4 cycles; the east port shows zeros and no markers from then until the first word after reset passes; running banks and templates keep their contents but are not valid
+     - core logic, registers, counters and valid bits reset after 4 cycles; words already taken still leave with their samples and context, their markers possibly cleared, and the words taken in reset leave as zeros with no markers until the first word after reset passes; running banks and templates keep their contents but are not valid
    * - core reset, request in progress at the core
      - the request stops; a WRITE burst may have written a prefix of its words; no response is sent
    * - core reset, incoming packet on ``pkt_in``

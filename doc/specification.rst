@@ -264,13 +264,16 @@ The snapshot buffer (64 x 256 bits) is a ring of slots of 4 x TILE_LAGS words.
 Slot s holds word w at address s x 4 x TILE_LAGS + w. Each slot has a descriptor
 with the context, averaging shift, over-long flag and sequence number of its
 sector. The sequence number counts every accepted end, from 0 after core reset,
-so a dropped or unsupported sector still uses one up. A slot is full from the
-cycle its sector's end leaves the feeder until the averaging unit has written
-its last bank word, even while the estimate of that sector still waits for the
-solver. A sector on an unsupported
+so a dropped or unsupported sector still uses one up. A slot's descriptor
+takes its sector's fields when the end leaves the feeder, and the slot is full
+from the drain's last write until the averaging unit has written its last bank
+word, even while the estimate of that sector still waits for the solver. After
+a core reset the first sector takes slot 0. A sector on an unsupported
 context takes a slot, which the averaging unit releases when it reaches it.
 When every slot is full, the new sector is dropped, counted in ``dropped``, and
-its sequence number is skipped. The drain has absolute priority on the snapshot
+its sequence number is skipped. A sector on an unsupported context that finds
+every slot full is dropped the same way and counted in ``dropped`` only, not in
+``unsupported``. The drain has absolute priority on the snapshot
 port, and averaging and packet reads of the snapshot wait from the cycle the end
 leaves the feeder until the last drain write.
 
@@ -308,8 +311,7 @@ Solver
 ------
 
 For each reader the solver fits main-track, left and right weights to the
-context's running statistics by least squares, forms a weight ratio that does
-not depend on sector length or signal amplitude, and maps the ratio to an offset
+context's running statistics by least squares, forms a weight ratio, and maps the ratio to an offset
 through a profile table. All arithmetic is integer. ``>>>`` is an arithmetic right
 shift (truncation toward minus infinity). Division truncates toward zero.
 
@@ -382,7 +384,9 @@ For each reader:
    [-2048, 2047], flag ``est_sat`` when it saturates.
 
 Scaling every r by a factor scales the three weights alike and leaves the ratio
-unchanged up to truncation, so a sector twice as long gives the same estimate.
+unchanged up to truncation, so a sector twice as long gives nearly the same
+estimate. The truncations to rt and bt can move it by several steps, most where
+the statistics are small.
 
 Engine and budget
 ~~~~~~~~~~~~~~~~~
@@ -397,11 +401,14 @@ four profile reads. It takes about 320 cycles at 5 against a budget of 600. It
 releases the banks after the last bank read and the template bank after the last
 profile read. The finished
 record waits in registers for room in the output FIFO, and no new solve starts
-until it has been written. A commit requested during a solve starts when the
-solve's arithmetic ends, a few cycles after its last profile read, and goes ahead
-of any template write that is waiting. A solve does not start while a commit or
-a packet access to the template bank is in progress. A commit requested while
-another runs is done again afterwards.
+until it has been written. A commit takes about 350 cycles. A commit requested
+during a solve starts when the solve's arithmetic ends, a few cycles after its
+last profile read, and goes ahead of the next solve and of any template write
+that is waiting. A solve does not start while a commit or a packet access to the
+template bank is in progress. A commit requested while another runs is done
+again afterwards, but a solve that is waiting when the running commit ends goes
+first. A solve therefore waits for at most one commit, whatever the COMMIT
+traffic.
 
 Estimate latency
 ----------------
@@ -409,13 +416,16 @@ Estimate latency
 From the cycle the end word is on the west port: 12 cycles to tile 7's capture,
 about 30 for the drain and snapshot writes, about 100 for averaging, about 320 for
 the solve and a few to write the record and cross to the fabric clock. The total
-is about 460 cycles against the required 4,000. Because an accepted sector is at
-least 1,024 words long, every sector is finished before the next ends and no
-queue builds while the output is not back-pressured. The workload run measures
-it to the first record word on ``pkt_out`` and prints
-``FIGURE estimate_latency_cycles``. It reads 457 cycles, the worst of ten
-back-to-back 1,024-word sectors (bench ``workload`` at d9a8a68, recorded by the
-sign-off run of R06).
+is about 460 cycles against the required 4,000. A solve can also wait for one
+commit of about 350 cycles, whatever the COMMIT traffic, so the latency stays
+below about 810 cycles. Because an accepted sector is at least 1,024 words long,
+every sector is finished before the next ends and no queue builds while the
+output is not back-pressured. The workload run measures the latency to the first
+record word on ``pkt_out`` and prints ``FIGURE estimate_latency_cycles``. It
+reads 457 cycles, the worst of ten back-to-back 1,024-word sectors (bench
+``workload`` at d9a8a68, recorded by the sign-off run of R06). The ``commits``
+run, with a COMMIT write every 150 cycles, reads 696 (bench ``commits`` at
+edb57f5).
 
 Packet port
 -----------
@@ -760,7 +770,7 @@ so they share its estimated SRAM part.
 Test plan
 ---------
 
-The top-level testbench plays eleven runs of vectors that the reference model
+The top-level testbench plays twelve runs of vectors that the reference model
 generates together with every expected response and estimate record. In every
 run it compares each word on the east port with the west word of 11 cycles
 before, and each packet on ``pkt_out`` with the model. The runs ``normal``,
@@ -868,6 +878,12 @@ as that reset is released.
        west port to the record's header on ``pkt_out`` is printed as
        ``FIGURE estimate_latency_cycles`` and must stay within 4,000 cycles.
        Sign-off takes the power activity from this run.
+   * - one estimate per sector within 4,000 cycles under any request traffic
+     - ``commits``
+     - Eight back-to-back 1,024-word sectors while a COMMIT write arrives every
+       150 cycles, faster than a commit takes. Every record is compared, there
+       must be one for each sector end, and each must leave within 4,000 cycles
+       of its end word.
 
 All runs pass on the RTL in ``signoff run signoff/xte_top.toml --only
 lock,design,bench``, with the workload at 457 cycles. The cycles hit by the

@@ -783,6 +783,11 @@ class XteModel:
             self.undefined_registers.discard(offset)
 
     def commit(self):
+        # A commit here takes effect at once. The RTL runs commits and solves in
+        # request order, except that a solve waiting when a commit ends goes
+        # ahead of a commit requested while that one ran. Templates cannot be
+        # written between two such commits, so both give the same adjugate and
+        # the order changes no record.
         templates = unpack_templates(self.template_bank, self.geometry)
         self.held, self.held_shift, _ = commit_templates(templates)
         self.uncommitted = False

@@ -28,6 +28,16 @@ better test was possible it was added (sequence numbers of 8 and more in
      - Saturation needs 65,536 orphan end markers, about 2 to 3 s of simulation,
        more than the whole bench budget. Listed as a weakness of the bench.
    * - top
+     - ``xte_solver.v:633``, ``commit_yield & solve_valid`` stuck at 0 in the
+       commit start
+     - The term matters only when a commit ends while a solve waits and a
+       finished record has no room in the output FIFO. The mutant then starts
+       the repeated commit during the stall, and the solve follows it about 350
+       cycles later. The records are the same in either order, because no
+       template is written between the commits, and under back-pressure no
+       latency bound applies. Seen in the mutant run of the commit that added
+       the term, which met its bars.
+   * - top
      - ``xte_packet_fabric.v:125``, ``out_packet`` stuck at 0 in ``closing_done``
      - The core writes outgoing packets whole, so ``out_valid`` stays high from
        header to last word and the flag adds nothing that the bench can see. A
