@@ -455,6 +455,7 @@ summary() {
         $1 == "boundary" && $4 != "-" { printf "    %-12s %-5s worst %8.1f ps over %d pins\n", $2, $3, $4, $5 }
         $1 == "insertion" { printf "    insertion %-16s %6d  min %6.1f  mean %6.1f  max %6.1f\n", $2, $3, $4, $5, $6 }
         $1 == "clock" { printf "    clock %-28s %7.1f ps  (%s to %s)  %s\n", $2, $3, $4, $5, $6 }
+        $1 == "scan_enable" { printf "    scan_en to the farthest %s: %7.1f ps at %s (%d of %d reached, no limit)\n", $2, $3, $4, $5, $6 }
         $1 == "fail" { printf "    FAIL: %s\n", $2 }' "$result"
     done
   done

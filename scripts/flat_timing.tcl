@@ -599,6 +599,40 @@ if {$level eq "top"} {
 }
 close $clocks
 
+# SCAN ENABLE
+# No step of the flow or of sign-off bounds the delay from scan_en to the scan
+# flops and clock gates, since both modes hold it by case analysis. It is
+# measured here from the port, with the case value lifted at the end of the
+# functional session, and reported without a limit.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  foreach kind {flop gate} pattern {SDF* ICG*} {
+    set worst -1.0
+    set worst_pin -
+    set reached 0
+    set cells [get_cells -hierarchical -filter "ref_name =~ $pattern"]
+    foreach cell $cells {
+      set pin [get_pins [get_full_name $cell]/SE]
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+      if {$path eq "NULL" || [get_full_name [[$path start_path] pin]] ne "scan_en"} {
+        continue
+      }
+      incr reached
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$arrival > $worst} {
+        set worst $arrival
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {!$reached} {
+      refuse "scan_en reaches no $kind"
+    }
+    record scan_enable $kind [ps $worst] $worst_pin $reached [llength $cells]
+  }
+  stage "scan enable"
+}
+
 # VERDICT
 foreach finding $failed {
   record fail $finding
