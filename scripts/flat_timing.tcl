@@ -607,6 +607,7 @@ close $clocks
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock core_clk [get_ports scan_en]
+  sta::worst_slack_cmd max
   foreach kind {flop gate} pattern {SDF* ICG*} {
     set worst -1.0
     set worst_pin -
