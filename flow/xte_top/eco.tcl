@@ -52,6 +52,18 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] leaf_buffers.tcl]
 report_leaf_buffers 10.0
 
+# CAPTURE CLOCK STAGES
+# Two rounds, the second for misses that the first one's stages leave. The
+# SRAM leads below are measured after them.
+source [file join [file dirname [info script]] capture_skew.tcl]
+set capture_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach round {1 2} {
+  set added [capture_skew_stages $block $capture_master 20.0 5.0]
+  utl::info FLW 964 "Capture clock round $round: $added stages."
+}
+report_worst_slack -max
+report_worst_slack -min
+
 # SRAM CLOCK LEADS
 # Each SRAM's clock is to lead the registers that drive its inputs by 60 ps
 # at the slow corner. The tree step sets that on placement parasitics, and

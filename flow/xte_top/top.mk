@@ -128,7 +128,7 @@ top-views: top-final
 # flow's final report and GDS merge then run on it. Its database is the top's
 # signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
-TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
+TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
 
 top-eco: top-final
 	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
