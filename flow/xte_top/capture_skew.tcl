@@ -85,7 +85,7 @@ proc capture_skew_stages {block pad_master stage_ps margin_ps} {
     }
     lassign [clock_subtree_registers $leaf] plain registers
     if {$driver eq "" || !$plain || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::warn FLW 961 [format "Clock net %s misses setup by %.1f ps but does not feed registers and buffers alone from a buffer." $leaf_name [expr {$need - $margin_ps}]]
+      utl::warn FLW 943 [format "Clock net %s misses setup by %.1f ps but does not feed registers and buffers alone from a buffer." $leaf_name [expr {$need - $margin_ps}]]
       continue
     }
 
@@ -111,7 +111,7 @@ proc capture_skew_stages {block pad_master stage_ps margin_ps} {
     set allowed [expr {int(floor(($room - $margin_ps) / $stage_ps))}]
     set stages [expr {min($wanted, $allowed)}]
     if {$stages <= 0} {
-      utl::warn FLW 962 [format "Clock net %s misses setup by %.1f ps, and its registers launch paths with %.1f ps only: no stage added." $leaf_name [expr {$need - $margin_ps}] $room]
+      utl::warn FLW 944 [format "Clock net %s misses setup by %.1f ps, and its registers launch paths with %.1f ps only: no stage added." $leaf_name [expr {$need - $margin_ps}] $room]
       continue
     }
     set input [$driver findITerm A]
@@ -129,7 +129,7 @@ proc capture_skew_stages {block pad_master stage_ps margin_ps} {
       $pad setPlacementStatus PLACED
       set input [$pad findITerm A]
     }
-    utl::info FLW 963 [format "Clock net %s (%d registers): setup miss %.1f ps, launch slack %.1f ps, %d capture stages added." \
+    utl::info FLW 945 [format "Clock net %s (%d registers): setup miss %.1f ps, launch slack %.1f ps, %d capture stages added." \
       $leaf_name [llength $registers] [expr {$need - $margin_ps}] $room $stages]
   }
   return $count

@@ -59,7 +59,7 @@ source [file join [file dirname [info script]] capture_skew.tcl]
 set capture_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach round {1 2} {
   set added [capture_skew_stages $block $capture_master 20.0 5.0]
-  utl::info FLW 964 "Capture clock round $round: $added stages."
+  utl::info FLW 946 "Capture clock round $round: $added stages."
 }
 report_worst_slack -max
 report_worst_slack -min
