@@ -176,8 +176,32 @@ We write one model per mode because write_timing_model puts no condition on
 an arc. A single model for both modes would have to leave ``scan_en`` free,
 and could then be checked against neither sign-off mode on its own. The SoC
 loads the model of the mode that it times. ``scan_en`` has no arc in either
-model, since each holds it constant. The SoC must treat it as a quasi-static
-input, as the block's flow does (600 ps from the port).
+model, since each holds it constant.
+
+No step of the block's flow or of sign-off bounds the delay from ``scan_en``
+to the scan flops and clock gates. The top's flow holds it to 600 ps from the
+port only up to the clock tree, and both sign-off modes hold ``scan_en`` by
+case analysis. The SoC must therefore time its scan enable, the turnaround
+between shift and capture included, against the delay that flat timing
+measures (``scripts/flat_timing.sh``, functional session of each corner, with
+the port at time 0 and the 5% late derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from ``scan_en`` to
+     - SS
+     - FF
+     - measured on
+   * - the farthest scan flop, tile alone (from its ``scan_en`` pin)
+     - 1,091.7 ps
+     - 623.6 ps
+     - signed-off tile of R13
+   * - the farthest clock gate, tile alone
+     - 322.1 ps
+     - 182.4 ps
+     - signed-off tile of R13
+⟪TOPSCAN⟫
 
 OpenSTA passes no rising edge through the ICG while its SE pin is held at 1,
 which leaves the gated registers without a clock. The shift sessions

@@ -228,3 +228,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (route); 0 after the ECO route (router)
      - as R09
      - r12_views_and_eco.rst
+   * - R13
+     - tile
+     - c85fe59 (tile inputs as at d152a44)
+     - GDS, sign-off (8 threads), ``signoff run --release`` in this repository
+     - +5.0 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,504.5
+     - r13_make_signoff.rst
+   * - R13
+     - top
+     - edb57f5 (RTL), 1e378eb (flow to the route), d152a44 (ECO)
+     - route (12 threads), clean after seven passes; ECO edits with capture clock stages; ECO route started again after a stop of ours
+     - -33.3 (flow, route); +5.0 (ECO edits, estimate)
+     - -168.7 (flow, route)
+     - 32 hold misses (flow, route)
+     - 0
+     - 0 (route)
+     -
+     - r13_make_signoff.rst

@@ -1,0 +1,134 @@
+R13: the solver's commit order laid out, and make signoff
+=========================================================
+
+R13 is the one layout of this round. It carries the solver's new commit
+order (edb57f5), the tile views written by the flow (flow/views.tcl), the
+ECO stage in two sessions with its route run once, and the capture clock
+stages of the ECO (5ef0f3e). It ran in a clone under /var/cache with a build
+folder of its own, at the pinned thread counts (tile flow 8, top flow 12,
+sign-off runs 4).
+
+- The tile flow and its views ran first, at c85fe59, while the solver was
+  mended. No tile input changed after that commit, so ``make signoff`` found
+  the tile up to date (it merged the tile's GDS again, to the same views).
+- ``make signoff`` started at 1e378eb. The clone was brought forward to
+  26166e1 during the tile's sign-off (the flat timing script only), and to
+  d152a44 during the top's detailed route (the ECO scripts and the list of
+  them in flow/xte_top/top.mk). No stage read a file before it changed.
+
+The solver's commit order
+-------------------------
+
+A COMMIT write that arrived while a commit ran set ``commit_pending`` again,
+and ``solve_ready`` held a waiting solve back while any commit was pending,
+so COMMIT writes faster than a commit (about 350 cycles) starved the solver.
+The new bench run ``commits`` sends one every 150 cycles while eight
+1,024-word sectors end back to back. On the RTL before the mend:
+
+::
+
+    ERROR 4 estimate records for 8 sector ends
+    ERROR estimate latency 8991 cycles exceeds 4000
+    BENCH FAIL commits: 4 errors
+
+and the status read at the end counted 4 dropped sectors. On edb57f5 the
+run passes with 696 cycles at worst. The mutant run of that commit met its
+bars at both levels and left one new survivor, listed in runs/mutants.rst.
+
+Tile
+----
+
+The tile repeated R08 to the last digit:
+
+::
+
+    figures: ... cell_area_um2=3504.5 ... power_mw=15.878 period_ns=0.8888 setup_slack_ns=0.004984 hold_slack_ns=0.01076 ...
+    SIGNOFF PASS xte_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top to the route
+----------------
+
+The top was built on the tile views of the flow's writer for the first time.
+After the tree, the repair left setup at -37.8 ps (R09: +18.4 ps), and after
+global route -43.3 ps on 30 endpoints (R09: +9.3 ps). Global routing ended
+without overflow (11.4% usage).
+
+::
+
+    [INFO FLW-0994] Tile pins at 265.4 ps, registers at 602.1 ps, target 457.4 ps.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    final | ... | -43.257 | -181.3 | -403.4 | 30 | u_average.update_low\[31\]$_DFF_P_/D
+
+The misses are the averaging unit's update and step registers and the
+divider's remainder. Each captures a long path from a control register
+(``u_average.add_high``, ``u_solver.u_divider.first_step``) on a clock that
+arrives earlier than the launch clock: 21 ps for ``update_low[31]``
+(launch 648.0 ps, capture 627.1 ps at SS on global-route parasitics) and
+95 ps for ``remainder[50]`` after the tree. The registers themselves launch
+into the banks and the divider with slack.
+
+The ECO stage therefore gives the leaf buffers of such registers delay
+stages ahead of their input (flow/xte_top/capture_skew.tcl), as many 20 ps
+stages as the worst miss on the leaf needs plus 5 ps, and no more than the
+worst path launched from the leaf's registers into another clock net allows
+less 5 ps. On the global-route database with placement parasitics, as a
+rehearsal, two rounds added 10 stages on 7 leaves and took setup from
+-35.0 ps to +0.1 ps, with hold at -17.5 ps left to the hold repair.
+
+Detailed routing at 12 threads took 135 minutes and ended clean after seven
+passes (14,155, 2,119, 1,427, 52, 1, 1 and 0 violations), with no antenna
+violation. The flow's final report on the route:
+
+::
+
+    worst slack max -33.26
+    tns max -168.73
+    setup violation count 12
+    hold violation count 32
+    max slew violation count 14
+    max cap violation count 0
+
+.. image:: pictures/xte_top_r13_route.png
+
+The top after detailed routing, before its ECO stage: the tile row along the
+south edge, the SRAM strip along the north edge and the supply straps.
+
+ECO stage
+---------
+
+The edit session started from the route's database and its extraction:
+
+::
+
+    worst slack max -33.26
+    worst slack min -12.74
+    [INFO FLW-0945] Clock net clknet_2_0__leaf_u_solver.u_divider.remainder_clk (16 registers): setup miss 33.3 ps, launch slack 59.4 ps, 2 capture stages added.
+    [INFO FLW-0945] Clock net clknet_2_0__leaf_u_packet.u_core.read_word_clk (6 registers): setup miss 13.0 ps, launch slack 475.7 ps, 1 capture stages added.
+    [INFO FLW-0945] Clock net clknet_2_1__leaf_u_packet.u_core.read_word_clk (7 registers): setup miss 10.8 ps, launch slack 463.7 ps, 1 capture stages added.
+    [INFO FLW-0945] Clock net clknet_3_0_0_u_average.high_clk_local_net (12 registers): setup miss 8.9 ps, launch slack 592.2 ps, 1 capture stages added.
+    [INFO FLW-0945] Clock net clknet_3_0_0_u_average.low_clk_local_net (12 registers): setup miss 8.3 ps, launch slack 520.3 ps, 1 capture stages added.
+    [WARNING FLW-0944] Clock net clknet_2_0__leaf_u_solver.u_divider.remainder_clk misses setup by 1.0 ps, and its registers launch paths with 21.3 ps only: no stage added.
+    worst slack max -15.35
+    worst slack min -19.53
+
+Six stages on five leaves took setup from -33.3 to -15.4 ps, and repair then
+reached +5.0 ps with 74 buffers for slew (68 nets), 6 resized cells and 110
+hold buffers, on the global router's estimate for the changed nets. The
+edits touched 403 nets, and 11,930 more reach a pin with an M2 shape, so
+12,333 nets were routed again.
+
+The SRAM lead step found three SRAMs clocked only 0.9 to 14.4 ps ahead of
+their input registers (``running[1]`` 11.2, ``running[3]`` 0.9, the template
+bank 14.4), against the 60 ps that the tree step aims at. The tree step had
+already placed them so (FLW-0992 after the tree: ``running[3]`` 575.7 ps
+against its registers' 590.1 ps). The stage can only delay an SRAM clock, so
+it left them, and flat timing's window for the lead is likely to fail on
+this build.
+
+The ECO's route session was stopped 30 minutes in by a script of ours that
+was to hand the top's sign-off to a wider run: it matched the command line of
+make's own recipe, which names the sign-off command, and ended make signoff
+with its route. The route session was started again by hand from
+5_eco_placed.odb with the same command, followed by the flow's final report
+and GDS, and the sign-off, top-views, top-check and own-check steps of make
+signoff were to follow as separate commands.
