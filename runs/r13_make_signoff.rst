@@ -132,3 +132,33 @@ with its route. The route session was started again by hand from
 5_eco_placed.odb with the same command, followed by the flow's final report
 and GDS, and the sign-off, top-views, top-check and own-check steps of make
 signoff were to follow as separate commands.
+
+The restarted route session repeated the stopped one pass for pass as far as
+both went: 16,606 violations after the first pass, and the same counts
+through the second pass's first 60%. It was in its second pass when the
+session ended, and no result of it is recorded.
+
+What R13 shows
+--------------
+
+- The tile repeats R08 exactly and passes the release bars in this
+  repository.
+- On the tile views of the flow's writer, the top's tree puts some capture
+  clocks earlier than their launch clocks, and repair leaves setup at -43 ps
+  at global route. Capture clock stages on the leaves of the misses, bounded
+  by the slack that those registers launch with, take the routed top from
+  -33.3 to -15.4 ps before repair, and repair reaches +5.0 ps on its
+  estimate.
+- The same tree leaves three SRAM clocks only 0.9 to 14.4 ps ahead of their
+  input registers, which the ECO stage cannot raise.
+
+Not done in R13
+---------------
+
+- The ECO route, the flow's final report and GDS after the ECO, the top's
+  sign-off with its record, top-views and top-check.
+- The own checks on R13's top: flat timing with the scan enable figures,
+  the views agreement on a top built on the new tile views, the top's views
+  against its own timing on sign-off outputs, scan shift and four-state on
+  the routed netlists.
+- ``signoff run --release`` on the top.
