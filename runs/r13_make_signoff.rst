@@ -133,10 +133,11 @@ with its route. The route session was started again by hand from
 and GDS, and the sign-off, top-views, top-check and own-check steps of make
 signoff were to follow as separate commands.
 
-The restarted route session repeated the stopped one pass for pass as far as
-both went: 16,606 violations after the first pass, and the same counts
-through the second pass's first 60%. It was in its second pass when the
-session ended, and no result of it is recorded.
+The restarted route session gave the same counts as the stopped one as far
+as that one went, the first 60% of the first pass (9,299 violations at 50%,
+9,576 at 60%). It ended the first pass with 16,606 violations and was in its
+second pass (4,890 at 70%) when the session ended, so no result of it is
+recorded.
 
 What R13 shows
 --------------
