@@ -49,6 +49,9 @@ Closed:
   check, including equivalence, DRC, IR drop and power (R13, with R08's
   figures to the last digit), and the release bars. The slice check passes
   after detailed placement and after routing (R13).
+- Flat timing of the tile alone on R13's sign-off outputs passes (setup
+  +5.0 ps at SS, hold +10.8 ps at FF, clock spread 22.3 ps), run from this
+  repository with scripts/flat_timing.sh at 26166e1.
 - The bench passes all twelve runs at both levels through `signoff run --only
   lock,design,bench,coverage,mutants`, which CI runs; coverage and the mutant
   bars are met.
@@ -90,7 +93,7 @@ Open:
   not checked.
 - The top's own synthesized logic, 31,495 cells at R13 (31,341 before the
   solver's mend), stands as its size, measured by unit in the
-  specification. Its routed cell count with hold buffers is in the record.
+  specification.
 - The bench check takes 20 to 40 s on this machine under load. Its twelve
   runs take about 1 s of it, and the rest is Verilator's build of the design,
   which the bench cannot shorten.
@@ -200,15 +203,17 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
-At dcf51d3 the whole command, through `.ci/run`, took 18 minutes on a clean
-clone with an empty HOME, on 15 cores shared with sign-off runs.
+At d152a44 the whole command, through `.ci/run`, took 27 minutes on a clean
+clone with an empty HOME, at low priority beside a 12-thread route on 15
+cores (24 minutes at 26166e1 beside the top's flow).
 
 The full build is
 
     make signoff
 
 which builds the tile and the top from a clean checkout to GDS, runs the
-top's ECO stage on its routed database (`make top-eco`, flow/xte_top/eco.tcl,
+top's ECO stage on its routed database (`make top-eco`, flow/xte_top/eco.tcl
+with capture clock stages on the leaves of the last setup misses,
 whose database is the one signed off; `make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
