@@ -136,7 +136,7 @@ signoff were to follow as separate commands.
 The restarted route session gave the same counts as the stopped one as far
 as that one went, the first 60% of the first pass (9,299 violations at 50%,
 9,576 at 60%). It ended the first pass with 16,606 violations and was in its
-second pass (4,890 at 70%) when the session ended, so no result of it is
+second pass (4,890 at 70%) when it was stopped, so no result of it is
 recorded.
 
 What R13 shows
