@@ -83,6 +83,7 @@ proc mean_arrival {pins} {
 }
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set sram_pads 0
+set sram_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "xte_tile"} {
@@ -108,18 +109,99 @@ foreach inst [$block getInsts] {
   if {![llength $drivers]} {
     utl::error FLW 976 "No register drives the inputs of $name."
   }
-  set clock_arrival [mean_arrival [get_pins "$name/[[$clock_pin getMTerm] getName]"]]
-  set lead [expr {[mean_arrival $drivers] - $clock_arrival}]
-  set stages [expr {$lead > 70.0 ? int(round(($lead - 60.0) / 20.0)) : 0}]
-  utl::info FLW 977 [format "%s clocked %.1f ps ahead of its input registers, %d delay stages added." $name $lead $stages]
-  if {$lead < 37.8} {
-    utl::warn FLW 978 [format "%s leads its input registers by %.1f ps only." $name $lead]
-  }
   set buffer ""
   foreach iterm [[$clock_pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set buffer [$iterm getInst]
     }
+  }
+  set clock [get_pins "$name/[[$clock_pin getMTerm] getName]"]
+  lappend sram_clocks [list $name $clock $drivers $buffer [expr {[mean_arrival $drivers] - [mean_arrival $clock]}]]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# EARLY SRAM TAPS
+# An SRAM that leads by less than 37.8 ps gets a BUFx12f clock buffer, which
+# then moves up the register tree, past any pad stage, to the first tree
+# buffer's net that brings the lead to 50 ps. On R13 three SRAMs led by 0.9 to
+# 14.4 ps, their BUFx4f 144 um from the tap that the tree step chose, with
+# 105 to 127 ps of slew at its input and 60 to 66 ps through it. A moved net
+# has no extracted wires, so the delay stages below count from the arrivals
+# along the branch that it leaves. The trunk's buffers are never passed, so
+# that the tile pins keep their arrival.
+set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set moves {}
+set leads {}
+foreach entry $sram_clocks {
+  lassign $entry name clock drivers buffer lead
+  if {$lead >= 37.8} {
+    dict set leads $name $lead
+    continue
+  }
+  set unsized [mean_arrival $clock]
+  $buffer swapMaster $strong_master
+  set lead [expr {$lead + $unsized - [mean_arrival $clock]}]
+  set tap [[$buffer findITerm A] getNet]
+  set tap_driver [driver_of $tap]
+  set tap_arrival [mean_arrival [list [pin_of [$tap_driver findITerm Y]]]]
+  set net $tap
+  set target ""
+  set gain 0.0
+  while {$lead + $gain < 50.0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match core_clock_trunk_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set upper [driver_of $net]
+    if {$upper eq "" || [string match core_clock_trunk_* [$upper getName]]} {
+      break
+    }
+    if {[string match BUFx12_* [[$upper getMaster] getName]]} {
+      set gain [expr {$tap_arrival - [mean_arrival [list [pin_of [$driver findITerm A]]]]}]
+      set target $net
+    }
+  }
+  if {$target eq ""} {
+    utl::warn FLW 947 [format "%s leads its input registers by %.1f ps with a BUFx12f clock buffer, and no earlier tree net was found." $name $lead]
+    dict set leads $name $lead
+    continue
+  }
+  lappend moves [list $buffer $target]
+  dict set leads $name [expr {$lead + $gain}]
+  utl::info FLW 948 [format "%s led by %.1f ps with a BUFx12f clock buffer on %s; moved to %s for a predicted lead of %.1f ps." \
+    $name $lead [$tap getName] [$target getName] [expr {$lead + $gain}]]
+}
+foreach move $moves {
+  lassign $move buffer target
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $target
+}
+
+# DELAY STAGES
+foreach entry $sram_clocks {
+  lassign $entry name clock drivers buffer
+  set lead [dict get $leads $name]
+  set stages [expr {$lead > 70.0 ? int(round(($lead - 60.0) / 20.0)) : 0}]
+  utl::info FLW 977 [format "%s clocked %.1f ps ahead of its input registers, %d delay stages added." $name $lead $stages]
+  if {$lead < 37.8} {
+    utl::warn FLW 978 [format "%s leads its input registers by %.1f ps only." $name $lead]
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
     set input [$buffer findITerm A]
