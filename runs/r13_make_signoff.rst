@@ -121,23 +121,57 @@ The SRAM lead step found three SRAMs clocked only 0.9 to 14.4 ps ahead of
 their input registers (``running[1]`` 11.2, ``running[3]`` 0.9, the template
 bank 14.4), against the 60 ps that the tree step aims at. The tree step had
 already placed them so (FLW-0992 after the tree: ``running[3]`` 575.7 ps
-against its registers' 590.1 ps). The stage can only delay an SRAM clock, so
-it left them, and flat timing's window for the lead is likely to fail on
-this build.
+against its registers' 590.1 ps). The stage could only delay an SRAM clock,
+so it left them.
 
 The ECO's route session was stopped 30 minutes in by a script of ours that
 was to hand the top's sign-off to a wider run: it matched the command line of
 make's own recipe, which names the sign-off command, and ended make signoff
 with its route. The route session was started again by hand from
-5_eco_placed.odb with the same command, followed by the flow's final report
-and GDS, and the sign-off, top-views, top-check and own-check steps of make
-signoff were to follow as separate commands.
+5_eco_placed.odb with the same command. It gave the same counts as the
+stopped one as far as that one went, the first 60% of the first pass (9,299
+violations at 50%, 9,576 at 60%), ended the first pass with 16,606
+violations, and was stopped in its second pass (4,890 at 70%) when the
+session ended. A third start was stopped 20 minutes in, for the SRAM clocks
+below. No result of these routes is recorded.
 
-The restarted route session gave the same counts as the stopped one as far
-as that one went, the first 60% of the first pass (9,299 violations at 50%,
-9,576 at 60%). It ended the first pass with 16,606 violations and was in its
-second pass (4,890 at 70%) when it was stopped, so no result of it is
-recorded.
+Early SRAM taps
+---------------
+
+Timed on the route's extraction at SS, the three SRAM clocks lose their lead
+in two places:
+
+::
+
+    sram_clock_buffer_2 (BUFx4f_ASAP7_75t_L) A 546.7 Y 612.7 sram pin 616.2  in-net clknet_leaf_26_core_clk
+    sram_clock_buffer_2 L0 net clknet_leaf_26_core_clk driver clkbuf_leaf_26_core_clk (BUFx12_ASAP7_75t_L) out 514.1 in 473.9 dist-to-child 144.3 um
+    base sram_clock_buffer_2 (BUFx4f_ASAP7_75t_L) A 546.7 slewA 112.7 Y 612.7 sram 616.2 slew 63.0
+
+The tree step found no tap early enough within its reach, and took the
+nearest one, 144 um away. That wire takes 33 ps and leaves 95 to 113 ps of
+slew at the SRAM's clock buffer, and the BUFx4f then takes 60 to 66 ps. A
+BUFx12f takes 43 to 45 ps there (sized in place on the extraction), which
+gains 17 to 19 ps at the SRAM and is not enough alone.
+
+So the ECO stage (ab4ac6f) gives such an SRAM a BUFx12f and moves it up the
+register tree to the first net of a tree buffer (BUFx12) that brings the
+lead to 50 ps, past any pad stage of the tree. A moved net has no extracted
+wires, so the lead is predicted from the arrivals along the branch that it
+leaves, and the stage's delay stages are counted from that:
+
+::
+
+    [INFO FLW-0948] u_banks.running\[1\].u_sram.u_macro led by 29.6 ps with a BUFx12f clock buffer on delaynet_11_core_clk; moved to clknet_leaf_25_core_clk for a predicted lead of 57.7 ps.
+    [INFO FLW-0948] u_banks.running\[3\].u_sram.u_macro led by 18.9 ps with a BUFx12f clock buffer on clknet_leaf_26_core_clk; moved to delaynet_21_core_clk for a predicted lead of 85.0 ps.
+    [INFO FLW-0948] u_banks.u_template_sram.u_macro led by 33.5 ps with a BUFx12f clock buffer on clknet_leaf_26_core_clk; moved to delaynet_21_core_clk for a predicted lead of 99.8 ps.
+    [INFO FLW-0977] u_banks.running\[3\].u_sram.u_macro clocked 85.0 ps ahead of its input registers, 1 delay stages added.
+    [INFO FLW-0977] u_banks.u_template_sram.u_macro clocked 99.8 ps ahead of its input registers, 2 delay stages added.
+
+The rest of the edit session repeated the first one (setup -15.4 ps after the
+capture stages, the same repair), and it changed 413 nets against 403.
+Placement parasitics, read against the extraction of the old edits, put the
+three leads at about 47, 96 and 79 ps after the new edits. That is a
+forecast and not a measurement.
 
 What R13 shows
 --------------

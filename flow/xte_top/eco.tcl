@@ -140,7 +140,7 @@ proc driver_of {net} {
 # then moves up the register tree, past any pad stage, to the first tree
 # buffer's net that brings the lead to 50 ps. On R13 three SRAMs led by 0.9 to
 # 14.4 ps, their BUFx4f 144 um from the tap that the tree step chose, with
-# 105 to 127 ps of slew at its input and 60 to 66 ps through it. A moved net
+# 95 to 113 ps of slew at its input and 60 to 66 ps through it. A moved net
 # has no extracted wires, so the delay stages below count from the arrivals
 # along the branch that it leaves. The trunk's buffers are never passed, so
 # that the tile pins keep their arrival.
