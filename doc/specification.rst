@@ -615,10 +615,17 @@ with the fastest flop just covers the 58 ps.
 
 Flat timing holds the lead at SS to 60 ps within the same 22.2 ps as the top's
 registers, so from 37.8 to 82.2 ps. At FF it must be positive and at most the
-88.9 ps crossing gap, which bounds what the input paths lose. After routing
-(R06) the leads at SS were 47 to 97 ps, and banks 2 and 3, at 97 ps, are
-outside the window. The 50 ps hold, the 218 ps access and every lead figure
-here rest on the typical-only SRAM views and are estimates.
+88.9 ps crossing gap, which bounds what the input paths lose.
+
+The tree step sets the leads on placement parasitics, and routing moves them
+by tens of picoseconds either way. The ECO stage therefore measures each lead
+again on the routed extraction. An SRAM that leads by more than 70 ps gets
+one 20 ps delay stage ahead of its clock buffer for each 20 ps over 60. One
+that leads by less than 37.8 ps gets a BUFx12f clock buffer, which moves up
+the register tree to the first tree buffer's net that brings the lead to
+50 ps, and its delay stages are then counted from the predicted lead. The
+50 ps hold, the 218 ps access and every lead figure here rest on the
+typical-only SRAM views and are estimates.
 
 Floorplans
 ----------
