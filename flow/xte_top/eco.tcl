@@ -46,6 +46,15 @@ foreach net [$block getNets] {
   }
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# The global router gives guides only to nets that change after it starts, so
+# it starts ahead of every edit. Started after the clock stages, it left three
+# of their nets without guides, and the ECO route then ended with them
+# unrouted (R13). It takes the flow's layer settings again first.
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_setup.tcl]
+global_route -start_incremental
+
 # CLOCK LEAF BUFFERS
 # The tree step gives distant leaf buffers a buffer beside their registers.
 # Leaves are only counted here, since moving one lengthens its parent's net.
@@ -264,11 +273,6 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# The global router takes the flow's layer settings again before it starts.
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] grt_setup.tcl]
-global_route -start_incremental
-
 # Repair here sees the extracted wires, so the flow's margins against the
 # global-route estimate give way to 5 ps each, which covers the new routes of
 # the changed nets.

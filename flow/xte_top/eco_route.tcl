@@ -1,6 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_placed.odb 5_eco_placed.sdc
 
+# GUIDES
+# A net that has lost its wires and has no guides is left unrouted by the
+# router, which only shows at the end of the session, hours later (R13).
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 949 "[llength $unguided] nets have neither wires nor guides: [join [lrange $unguided 0 9] {, }]."
+}
+
 # DETAILED ROUTE
 # Only the nets that the ECO changed have lost their wires; the router keeps
 # every other route.
