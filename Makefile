@@ -129,6 +129,8 @@ check-cases:
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/input_transition.sh"; status=1; fi; \
 	sh tests/cases/checks/eco/unfinished_route.sh; \
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/unfinished_route.sh"; status=1; fi; \
+	sh tests/cases/checks/eco/unguided_net.sh; \
+	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/unguided_net.sh"; status=1; fi; \
 	bash tests/cases/checks/scan/run_cases.sh tile $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/scan/run_cases.sh top $(TOP_NETLIST) $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/four_state/run_cases.sh tile || status=1; \
