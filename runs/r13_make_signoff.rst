@@ -173,6 +173,39 @@ Placement parasitics, read against the extraction of the old edits, put the
 three leads at about 47, 96 and 79 ps after the new edits. That is a
 forecast and not a measurement.
 
+The route of these edits ended clean after five passes (16,548, 1,984,
+1,461, 74 and 0 violations, 119 minutes at 12 threads), and the session
+then stopped on its own check:
+
+::
+
+    [INFO FLW-0987] The ECO route ends with no violation.
+    [ERROR FLW-0988] The ECO left unrouted nets.
+
+Three nets of the capture clock stages had neither wires nor guides:
+
+::
+
+    NOGUIDE capture_clock_eco_pad_1 2 capture_clock_eco_pad_1/Y(BUFx2_ASAP7_75t_L) clkbuf_2_0__f_u_solver.u_divider.remainder_clk/A(BUFx12_ASAP7_75t_L)
+    NOGUIDE capture_clock_eco_pad_4 2 ...
+    NOGUIDE capture_clock_eco_pad_6 2 ...
+    nets without wire: 12347, without guides: 3
+
+The edit session made the clock stages before it started the incremental
+global route, and the global router gives guides only to nets that change
+after it starts. The other three stage nets had guides because repair
+touched them later. The same would have met the first edits' route, had it
+run to its end. The session wrote no database, so the route was lost.
+
+The edit session now starts the incremental global route ahead of every
+edit (f1d192b). With it, every one of the 12,347 nets without wires has
+guides, and the edits are otherwise the same (FLW-0948 and FLW-0977 as
+above, 413 and 11,930 nets routed again, setup +5.0 ps and hold +5.0 ps on
+the repair's estimate). The route session also stops at once, with
+FLW-0949, on a net that has neither wires nor guides, and a bad input in
+tests/cases/checks/eco/unguided_net.sh is seen to stop it. The route of
+these edits started at 23:47.
+
 What R13 shows
 --------------
 
