@@ -21,15 +21,17 @@ records are in [runs/](runs/).
 
 Run R13 (runs/r13_make_signoff.rst) is the one layout of the solver's new
 commit order (edb57f5), built on the tile views of the flow's writer and
-through the ECO stage with its capture clock stages (d152a44). The tile
-gives `SIGNOFF PASS` on `signoff/xte_tile.toml`, with R08's figures to the
-last digit, and `signoff run --release` in this repository passes it too
-(28 checks). The top of R13 routed clean in seven passes (14,155 to 0
-violations) with setup at -33.3 ps in the flow's final report. Its ECO stage
-added capture clock stages and repaired setup to +5.0 ps on the edit
-session's estimate. The ECO route and the top's sign-off had not finished
-when this was written, so the top is not signed off on this RTL, and no own
-check has run on R13's top.
+through the ECO stage with its capture clock stages and early SRAM taps
+(f1d192b). The tile gives `SIGNOFF PASS` on `signoff/xte_tile.toml`, with
+R08's figures to the last digit, and `signoff run --release` in this
+repository passes it too (28 checks). The top of R13 routed clean in seven
+passes (14,155 to 0 violations) with setup at -33.3 ps in the flow's final
+report. Its ECO stage added capture clock stages, moved three SRAM clocks to
+earlier tree nets, and repaired setup and hold to +5.0 ps on the edit
+session's estimate. One route of those edits ended clean but left three
+nets unrouted, which the edit session now prevents. The ECO route again and
+the top's sign-off had not finished when this was written, so the top is not
+signed off on this RTL, and no own check has run on R13's top.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
@@ -60,7 +62,7 @@ Closed:
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   views agreement (1), the tile's view writer (1), the top's views (1), the
-  ECO route's stop (1), scan shift (12) and four-state (3). They were run on
+  ECO route's stops (2), scan shift (12) and four-state (3). They were run on
   R11's and R12's builds, not on R13's.
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
@@ -78,8 +80,10 @@ Open:
   of R13 (flat timing, views agreement, the top's views, scan shift and
   four-state on the routed netlists) are not done. The tree of R13's top
   left the SRAM clocks of two running banks and the template bank 0.9 to
-  14.4 ps ahead of their input registers (ECO estimate, target 60 ps), so
-  flat timing's lead window (37.8 to 82.2 ps at SS) is likely to fail.
+  14.4 ps ahead of their input registers (target 60 ps). The ECO stage moves
+  them to earlier tree nets for a predicted 57.7 to 99.8 ps before its delay
+  stages. Only flat timing on the routed top can show whether the leads
+  then meet their window (37.8 to 82.2 ps at SS).
 - The tile's views against flat timing were trialled on R12 (setup +5.7 ps,
   hold +3.2 ps at most, against 22.2 and 15 ps). The check has not yet run
   on a top built on them, since R13's top is not through sign-off.
@@ -122,9 +126,12 @@ release 1.0 it changes the following.
   and scripts/top_views.sh, which compares both modes' models with the
   top's own timing at SS, TT and FF within 0.1 ps.
 - ECO stage: two sessions. The edits give the leaf buffers of the last setup
-  misses capture clock stages (flow/xte_top/capture_skew.tcl) and route
-  again every net on a pin with an M2 shape. The route session routes once,
-  with no retry and no full reroute, and fails on any violation left.
+  misses capture clock stages (flow/xte_top/capture_skew.tcl), give an SRAM
+  that leads its input registers by less than 37.8 ps a BUFx12f clock
+  buffer on an earlier tree net, and route again every net on a pin with an
+  M2 shape. The incremental global route starts ahead of every edit. The
+  route session stops at once on a net without wires or guides, routes
+  once, with no retry and no full reroute, and fails on any violation left.
 - Flat timing reports the delay from `scan_en` to the farthest scan flop and
   clock gate, which no step bounds (see Open).
 - Specification and interface: the commit and solve order, and twelve
@@ -213,8 +220,8 @@ The full build is
 
 which builds the tile and the top from a clean checkout to GDS, runs the
 top's ECO stage on its routed database (`make top-eco`, flow/xte_top/eco.tcl
-with capture clock stages on the leaves of the last setup misses,
-whose database is the one signed off; `make views`
+with capture clock stages on the leaves of the last setup misses and the
+SRAM clock leads corrected both ways, whose database is the one signed off; `make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
