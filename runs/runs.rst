@@ -241,8 +241,8 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - r13_make_signoff.rst
    * - R13
      - top
-     - edb57f5 (RTL), 1e378eb (flow to the route), d152a44 (ECO)
-     - route (12 threads), clean after seven passes; ECO edits with capture clock stages; ECO route started again after a stop of ours
+     - edb57f5 (RTL), 1e378eb (flow to the route), d152a44, ab4ac6f and f1d192b (ECO)
+     - route (12 threads), clean after seven passes; ECO edits with capture clock stages (d152a44), route stopped twice; with early SRAM taps (ab4ac6f), route clean but three nets without guides left unrouted; with the incremental global route ahead of the edits (f1d192b), route running
      - -33.3 (flow, route); +5.0 (ECO edits, estimate)
      - -168.7 (flow, route)
      - 32 hold misses (flow, route)
