@@ -201,7 +201,19 @@ the port at time 0 and the 5% late derate):
      - 322.1 ps
      - 182.4 ps
      - signed-off tile of R13
-⟪TOPSCAN⟫
+   * - the farthest scan flop, from the top's ``scan_en`` port
+     - 1,428.6 ps
+     - 848.1 ps
+     - routed top of R13 after its ECO stage, which does not sign off
+   * - the farthest clock gate, from the top's ``scan_en`` port
+     - 1,226.2 ps
+     - 798.0 ps
+     - routed top of R13 after its ECO stage, which does not sign off
+
+From the top's port, the farthest scan flop is ``pair_sum[0]`` of lag 0 in
+``u_tile_6``, and the farthest clock gate is ``u_average.u_stored_gate``. All
+22,218 scan flops and 226 clock gates are reached. The top's figures will
+change with the layout that signs off.
 
 OpenSTA passes no rising edge through the ICG while its SE pin is held at 1,
 which leaves the gated registers without a clock. The shift sessions
