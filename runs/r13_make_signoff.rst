@@ -203,8 +203,89 @@ guides, and the edits are otherwise the same (FLW-0948 and FLW-0977 as
 above, 413 and 11,930 nets routed again, setup +5.0 ps and hold +5.0 ps on
 the repair's estimate). The route session also stops at once, with
 FLW-0949, on a net that has neither wires nor guides, and a bad input in
-tests/cases/checks/eco/unguided_net.sh is seen to stop it. The route of
-these edits started at 23:47.
+tests/cases/checks/eco/unguided_net.sh is seen to stop it.
+
+The route of these edits ended clean after seven passes (16,574, 1,903,
+1,459, 47, 8, 8 and 0 violations, 123 minutes at 12 threads), with every net
+routed, and the flow's final report and GDS followed.
+
+.. image:: pictures/xte_top_r13_eco_final.png
+
+The top after its ECO stage.
+
+The top's sign-off
+------------------
+
+``signoff run signoff/xte_top.toml -j 12`` on the ECO's database, in the
+clone (where there is no lock to compare), failed on two checks:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 175 s
+            fail slew/func/SS: 14 pins over; worst clkbuf_leaf_6_u_drain.data_clk/A 0.41 ns (at most 0.32), clkbuf_leaf_7_u_drain.data_clk/A 0.4042 ns (at most 0.32)
+    FAIL  slack        29 of 36 items passed, 180 s
+            fail setup/func/SS: -0.00189 ns (at least 0), u_solver.u_divider.load_held$_SDFF_PN0_/QN to u_solver.u_divider.remainder[39]$_DFF_P_/D; 2 of 16360 endpoints miss, by 0.003324 ns in all
+            fail hold/func/SS: -0.004683 ns (at least 0), u_average.stored_high[31]$_DFF_P_/QN to u_average.stored_low[50]$_DFF_P_/SI; 1 of 16331 endpoints miss, by 0.004683 ns in all
+            fail hold/func/FF: -0.019153 ns (at least 0), u_drain.u_snapshot.read_register[42]$_DFFE_PP_/QN to u_average.sector_low[42]$_DFF_P_/D; 176 of 16331 endpoints miss, by 1.848 ns in all
+
+Every other check that had finished passed (size, placement, design,
+structure, grid, equiv, crossings, bench, parasitics, corners, coverage,
+macros, gatesim, constrained, exceptions, clocks, sdc, power, routing, ir,
+mutants, lvs). The top's floorplan check passed on the ECO's database (21
+items), and ``make top-views`` wrote every view.
+
+All 14 slew misses are loads of one net of the drain's data clock,
+``clknet_1_1_0_u_drain.data_clk``: a BUFx12 with 20 loads over 218 um. The
+route before the ECO had the same 14 misses, and the ECO stage repairs no
+clock net. Sized in place on the extraction, a BUFx16f gives 399 ps and a
+BUFx24 391 ps, against 410 ps, so the wire is the cause and the net must be
+split.
+
+The hold misses at FF are paths into the averaging unit's capture registers,
+whose clock runs through ``delaybuf_21_core_clk`` and
+``clkbuf_leaf_25_core_clk``. Those are the nets that the early SRAM taps
+moved three SRAM clock buffers onto, and they now take 75.1 and 50.0 ps at
+FF. The ECO's repair timed the moved nets without wires, so it did not see
+the later capture clock. The setup misses are of the same size as the
+estimate's 5 ps margin.
+
+Flat timing on the ECO's database, from this commit's scripts, gives the
+same slack (setup -1.9 ps at SS, hold -4.7 ps at SS and -19.2 ps at FF) and
+these SRAM clock leads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead at SS (37.8 to 82.2)
+     - lead at FF (0 to 88.9)
+   * - ``running[0]``
+     - 61.4 ps
+     - 39.1 ps
+   * - ``running[1]``
+     - 20.6 ps (fails)
+     - -20.0 ps (fails)
+   * - ``running[2]``
+     - 51.4 ps
+     - 29.2 ps
+   * - ``running[3]``
+     - 75.0 ps
+     - 24.8 ps
+   * - template bank
+     - 62.9 ps
+     - 17.2 ps
+   * - snapshot buffer
+     - 57.0 ps
+     - 52.8 ps
+
+The early taps brought ``running[3]`` from 0.9 to 75.0 ps and the template
+bank from 14.4 to 62.9 ps at SS. ``running[1]``, predicted at 57.7 ps,
+reached 20.6 ps only, since its new tap net, ``clknet_leaf_25_core_clk``,
+also clocks the registers that drive its inputs. The tile skew (9.4 ps at
+SS) and the top's offset from the tiles (18.1 ps at SS, 18.9 ps at FF)
+pass. From the top's ``scan_en`` port, flat timing reads 1,428.6 ps (SS)
+and 848.1 ps (FF) to the farthest scan flop and 1,226.2 and 798.0 ps to
+the farthest clock gate.
 
 What R13 shows
 --------------
@@ -213,20 +294,33 @@ What R13 shows
   repository.
 - On the tile views of the flow's writer, the top's tree puts some capture
   clocks earlier than their launch clocks, and repair leaves setup at -43 ps
-  at global route. Capture clock stages on the leaves of the misses, bounded
-  by the slack that those registers launch with, take the routed top from
-  -33.3 to -15.4 ps before repair, and repair reaches +5.0 ps on its
-  estimate.
-- The same tree leaves three SRAM clocks only 0.9 to 14.4 ps ahead of their
-  input registers, which the ECO stage cannot raise.
+  at global route. Capture clock stages on the leaves of the misses take the
+  routed top from -33.3 to -15.4 ps before repair.
+- The same tree leaves three SRAM clocks 0.9 to 14.4 ps ahead of their
+  input registers and one clock net of the drain with 410 ps of slew.
+- The ECO's clock edits are timed without wires. Repair then misses what
+  they do to the registers behind them (hold -19.2 ps at FF), and a lead
+  predicted from the arrivals misses by 37 ps where the new tap also clocks
+  the SRAM's own input registers.
+- The top of R13 does not sign off. Its misses are listed in
+  signoff/pending.
+
+Next
+----
+
+- Split the drain clock net, and time every net that an ECO edit changes on
+  its own global route before repair, or repair again on the ECO route's
+  extraction in a second round.
+- Choose an early SRAM tap by the arrival at the SRAM's input registers
+  after the move, not before it.
 
 Not done in R13
 ---------------
 
-- The ECO route, the flow's final report and GDS after the ECO, the top's
-  sign-off with its record, top-views and top-check.
-- The own checks on R13's top: flat timing with the scan enable figures,
-  the views agreement on a top built on the new tile views, the top's views
-  against its own timing on sign-off outputs, scan shift and four-state on
-  the routed netlists.
+- A sign-off that passes on the top, and the top's record in
+  runs/signoff.csv, which still holds R11's top figures.
 - ``signoff run --release`` on the top.
+- The own checks after flat timing on the top (views agreement, the top's
+  views against its own timing, scan shift and four-state on the routed
+  netlists) were still running when this was written, and the top's DRC in
+  sign-off had not ended.
