@@ -242,11 +242,11 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R13
      - top
      - edb57f5 (RTL), 1e378eb (flow to the route), d152a44, ab4ac6f and f1d192b (ECO)
-     - route (12 threads), clean after seven passes; ECO edits with capture clock stages (d152a44), route stopped twice; with early SRAM taps (ab4ac6f), route clean but three nets without guides left unrouted; with the incremental global route ahead of the edits (f1d192b), route running
-     - -33.3 (flow, route); +5.0 (ECO edits, estimate)
-     - -168.7 (flow, route)
-     - 32 hold misses (flow, route)
+     - route (12 threads), clean after seven passes; ECO edits with capture clock stages (d152a44), route stopped twice; with early SRAM taps (ab4ac6f), route clean but three nets without guides left unrouted; with the incremental global route ahead of the edits (f1d192b), route clean, GDS, sign-off FAIL (slack, electrical)
+     - -33.3 (flow, route); +5.0 (ECO edits, estimate); -1.9 (sign-off, after the ECO)
+     - -168.7 (flow, route); -3.3 (sign-off, after the ECO)
+     - 32 hold misses (flow, route); -19.2 at FF on 176 endpoints (sign-off, after the ECO)
      - 0
-     - 0 (route)
+     - 0 (route, ECO route)
      -
      - r13_make_signoff.rst

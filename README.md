@@ -28,10 +28,13 @@ repository passes it too (28 checks). The top of R13 routed clean in seven
 passes (14,155 to 0 violations) with setup at -33.3 ps in the flow's final
 report. Its ECO stage added capture clock stages, moved three SRAM clocks to
 earlier tree nets, and repaired setup and hold to +5.0 ps on the edit
-session's estimate. One route of those edits ended clean but left three
-nets unrouted, which the edit session now prevents. The ECO route again and
-the top's sign-off had not finished when this was written, so the top is not
-signed off on this RTL, and no own check has run on R13's top.
+session's estimate. Its route ended clean, but the top of R13 does not sign
+off: 14 loads of one drain clock net see 410 ps of slew (limit 320 ps), hold
+misses by 19.2 ps at FF on 176 endpoints behind the clock nets that the ECO
+loaded, and setup by 1.9 ps. Flat timing gives the same slack, and one SRAM
+clock (`running[1]`) leads by 20.6 ps at SS, outside its window. So the
+top is not signed off on this RTL, and its signed-off figures remain R11's,
+on the RTL before the mend.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
@@ -63,7 +66,8 @@ Closed:
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   views agreement (1), the tile's view writer (1), the top's views (1), the
   ECO route's stops (2), scan shift (12) and four-state (3). They were run on
-  R11's and R12's builds, not on R13's.
+  R11's and R12's builds. On R13, flat timing ran at both levels (the tile
+  passes, the top fails, see Open).
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
@@ -74,16 +78,17 @@ Open:
   sign-off modes hold `scan_en` by case analysis. Flat timing measures it
   instead. On R13's signed-off tile alone it reads 1,091.7 ps at SS and
   623.6 ps at FF from the tile's pin to its farthest scan flop, which already
-  exceeds the 600 ps that the notes gave. This is a miss. The notes now give
-  the measured delay; the top's part was not measured in this session.
-- The top on this RTL: the ECO route, the top's sign-off and the own checks
-  of R13 (flat timing, views agreement, the top's views, scan shift and
-  four-state on the routed netlists) are not done. The tree of R13's top
-  left the SRAM clocks of two running banks and the template bank 0.9 to
-  14.4 ps ahead of their input registers (target 60 ps). The ECO stage moves
-  them to earlier tree nets for a predicted 57.7 to 99.8 ps before its delay
-  stages. Only flat timing on the routed top can show whether the leads
-  then meet their window (37.8 to 82.2 ps at SS).
+  exceeds the 600 ps that the notes gave. From the top's port it reads
+  1,428.6 ps at SS and 848.1 ps at FF on R13's top after its ECO, which does
+  not sign off. This is a miss. The notes give the measured delays.
+- The top on this RTL does not sign off (R13, listed in signoff/pending):
+  clock slew 410 ps on 14 loads of `clknet_1_1_0_u_drain.data_clk`, a
+  BUFx12 net of 20 loads over 218 um that the tree step built; hold -19.2 ps
+  at FF on 176 endpoints and -4.7 ps at SS on one, and setup -1.9 ps at SS,
+  because the ECO's repair timed its moved clock nets without wires; and the
+  SRAM clock of `running[1]` leads by 20.6 ps at SS (window 37.8 to 82.2
+  ps), whose new tap also clocks its input registers. The next layout must
+  split that clock net and repair on the ECO route's own extraction.
 - The tile's views against flat timing were trialled on R12 (setup +5.7 ps,
   hold +3.2 ps at most, against 22.2 and 15 ps). The check has not yet run
   on a top built on them, since R13's top is not through sign-off.
@@ -185,7 +190,7 @@ hold.
 | clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 2.0 ps before (SS) and 16.7 ps after (FF) the tiles' flops; SRAM clocks 46.0 to 69.4 ps early at SS (window 37.8 to 82.2); register clock spread 166.8 ps at SS | R11 |
 | views against flat timing | within 15 ps hold, 22.2 ps setup | hold +35.2 ps at SS, +21.5 ps at FF; setup +64.0 ps at SS (**missed**); with the new writer on R12's route, a trial: hold +3.2 and +1.4 ps, setup +5.7 ps | R11, R12 |
 | top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most, a trial on R12's route database | R12 |
-| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF (**missed**); top not measured | R13 tile, flat timing |
+| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,428.6 ps at SS, 848.1 ps at FF (**missed**) | R13 tile (signed off) and R13 top after its ECO (not signed off), flat timing |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R11 floorplan checks |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R11 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
