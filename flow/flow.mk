@@ -48,8 +48,10 @@ tile-views: $(TILE_WORK)/views.stamp
 
 # The sessions write into a folder of their own, and a view replaces the one
 # in use only where it differs. The top's flow synthesizes again whenever the
-# tile's abstract or Liberty is newer than its own database.
-$(TILE_WORK)/views.stamp: $(TILE_VIEW_SOURCE) flow/views.tcl constraints/xte_tile_views.sdc
+# tile's abstract or Liberty is newer than its own database. A GDS merged
+# again differs in its dates alone, and the top's sign-off then finds no tile
+# run on its copy (R13), so the routed GDS is a prerequisite too.
+$(TILE_WORK)/views.stamp: $(TILE_VIEW_SOURCE) $(if $(TILE_ROUTED),$(TILE_RESULTS)/6_final.gds) flow/views.tcl constraints/xte_tile_views.sdc
 	rm -rf $(TILE_VIEWS)/new
 	for corner in slow typical fast; do \
 		$(TILE_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
