@@ -268,14 +268,11 @@ in run-time copies of the netlist and parasitics. Names are compared without
 their escapes, since the extraction escapes the dots in a name and the
 netlist does not.
 
-The check has not yet run on sign-off's outputs. We tried it on the route
-database of a top build (``6_final.odb`` before the ECO stage, with its own
-extraction ``6_final.spef`` and a netlist written from it), with views
-written from that database under the same make variables as
-``make top-views`` and the tile's views of the same build. This was a trial,
-not a sign-off run. Every port was timed on both sides (97 inputs with
-``scan_en`` left out, 95 outputs), and the check passed. The two modes gave
-the same figures to the last digit.
+On R13's top after its ECO stage, with sign-off's netlist and parasitics and
+the tile's views of the same build, every port was timed on both sides (97
+inputs with ``scan_en`` left out, 95 outputs), and the check passed. That
+top does not sign off, so the figures stand for the method, not for a
+hand-off. The two modes gave the same figures to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -286,24 +283,24 @@ the same figures to the last digit.
      - FF
    * - setup
      - 0.000
-     - 0.000
-     - 0.000
-   * - hold
      - -0.001
      - +0.001
-     - 0.000
+   * - hold
+     - +0.001
+     - +0.001
+     - +0.001
    * - arrival
      - -0.001
-     - +0.001
-     - +0.001
+     - -0.001
+     - -0.001
    * - early arrival (not judged)
-     - +46.7
-     - +33.2
-     - +24.9
+     - +79.4
+     - +57.7
+     - +44.0
 
 The early arrival is worst at ``pkt_in_ready`` (``fab_clk``) at every
-corner. A receiving register in the SoC sees that output up to 46.7 ps
-earlier at SS (24.9 ps at FF) than the model says, so its hold must be
+corner. A receiving register in the SoC sees that output up to 79.4 ps
+earlier at SS (44.0 ps at FF) than the model says, so its hold must be
 checked with that much to spare or against the block's netlist and SPEF.
 
 On the bad input in ``tests/cases/checks/top_views/`` (slow and fast views
@@ -395,14 +392,15 @@ The SoC reads these arcs with its own derates, which apply to the arcs as
 they do to the tile's cells. The check tables already hold the tile's 5%
 derates, since a timer does not derate a check value.
 
-Trial on R12's route
-~~~~~~~~~~~~~~~~~~~~
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top has not yet been built on these views. We compared them with flat
-timing on the route database of R12 (``6_final.odb`` before the ECO stage,
-with its own extraction), a top that was built on R11's views. The same run
-with R11's writer is given for comparison (highest views minus flat, in ps,
-func mode; shift mode gave the same figures):
+The top of R13 is built on these views. On its sign-off outputs after the
+ECO stage, the views agreement passes in both modes. Before that, we compared
+the views with flat timing on the route database of R12 (``6_final.odb``
+before the ECO stage, with its own extraction), a top that was built on
+R11's views. R11's writer is given for comparison (highest views minus flat,
+in ps, func mode; shift mode gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +413,24 @@ func mode; shift mode gave the same figures):
      - +48.7
      - +35.2
      - +21.5
-   * - the flow's writer
+   * - the flow's writer, R12's route
      - +5.7
      - +3.2
      - +1.4
+   * - the flow's writer, R13's top after its ECO, built on them
+     - +5.9
+     - +3.4
+     - +1.5
    * - margin
      - 22.2
      - 15.0
      - 15.0
 
-With the flow's writer the highest figures are at the drain outputs of tile
-5 and the east outputs of tile 7, the means are +1.8 ps (setup) and +1.7 ps
-(hold) at SS, and the views never read more than 6.8 ps below flat timing.
-The views agreement therefore passes on this trial. With the corners of the
+On R12's route the highest figures were at the drain outputs of tile 5 and
+the east outputs of tile 7. On R13 they are at ``drain_data[2]`` of tiles 4
+and 2 and ``thru_out_b[18]`` of tile 7, the means are +1.7 ps (setup) and
++1.8 ps (hold) at SS, and the views never read more than 6.9 ps below flat
+timing. With the corners of the
 flow's views swapped, the same run fails (hold at SS +152.4 ps).
 
 An earlier form of the check took the flat slack of a tile input at every
@@ -437,9 +440,9 @@ paths too. Those pins read up to 26.7 ps more hold slack and 29.5 ps more
 setup slack on the views than flat timing, a difference of the check alone. The check
 now takes only the loads on the pin's own net inside the tile.
 
-Until a ``make signoff`` has built the top on these views and the check has
-passed on its sign-off outputs, timing across a tile's edge is signed off by
-flat timing. The top's own models are still written by ``write_timing_model``
+Flat timing still times every path across a tile's edge on the netlists and
+parasitics of both levels, and a top signs off only when it passes. The
+top's own models are still written by ``write_timing_model``
 alone, so hold at the block's outputs reads better on them than inside the
 block. The early arrivals that they leave out are given with the top's
 timing views above.

@@ -228,11 +228,27 @@ clone (where there is no lock to compare), failed on two checks:
             fail hold/func/SS: -0.004683 ns (at least 0), u_average.stored_high[31]$_DFF_P_/QN to u_average.stored_low[50]$_DFF_P_/SI; 1 of 16331 endpoints miss, by 0.004683 ns in all
             fail hold/func/FF: -0.019153 ns (at least 0), u_drain.u_snapshot.read_register[42]$_DFFE_PP_/QN to u_average.sector_low[42]$_DFF_P_/D; 176 of 16331 endpoints miss, by 1.848 ns in all
 
-Every other check that had finished passed (size, placement, design,
-structure, grid, equiv, crossings, bench, parasitics, corners, coverage,
-macros, gatesim, constrained, exceptions, clocks, sdc, power, routing, ir,
-mutants, lvs). The top's floorplan check passed on the ECO's database (21
-items), and ``make top-views`` wrote every view.
+A third check failed at the end of the run, which took 45 minutes at 12
+jobs:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2706 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail xte_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL xte_top (not signed off): 25 passed; failed: slack, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The other 25 checks passed, DRC, LVS, IR drop, power, the bench, coverage
+and mutants among them. The top's floorplan check passed on the ECO's
+database (21 items), and ``make top-views`` wrote every view.
+
+The check of levels compares the tile GDS that the top names
+(build/flow_tile/views/xte_tile.gds) with the one that the tile's run
+judged (its 6_final.gds). ``make signoff`` merged the tile's GDS again two
+minutes after the tile's views had been copied, and the views stamp does
+not depend on the GDS, so the copy stayed. The two files differ in 700
+bytes, all of them structure dates. The stamp now depends on the routed GDS
+(156ffaf).
 
 All 14 slew misses are loads of one net of the drain's data clock,
 ``clknet_1_1_0_u_drain.data_clk``: a BUFx12 with 20 loads over 218 um. The
@@ -314,13 +330,35 @@ Next
 - Choose an early SRAM tap by the arrival at the SRAM's input registers
   after the move, not before it.
 
+Own checks on the top
+---------------------
+
+``make own-checks`` ran beside the sign-off. The views agreement and the
+top's views check could not run at first, since the hand-off folder
+(build/views) is filled by ``make views``, which the hand-run steps left
+out. They ran once ``make views-tile views-top`` had copied the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on R13
+   * - flat timing, tile
+     - pass (setup +5.0 ps at SS, hold +10.8 ps at FF)
+   * - flat timing, top
+     - fail (hold -19.2 ps at FF, -4.7 ps at SS; setup -1.9 ps; lead of ``running[1]``)
+   * - views agreement
+     - pass (views minus flat at most +5.9 ps setup and +3.4 ps hold at SS, +1.5 ps hold at FF)
+   * - top views against the top's own timing
+     - pass (0.001 ps at most in both modes; early arrival not judged, +79.4 ps at ``pkt_in_ready`` at SS)
+   * - scan shift, tile and top
+     - pass (top: five chains of 1,196 to 5,262 flops, no mismatch)
+   * - four-state, RTL and routed netlists, tile and top
+     - pass
+
 Not done in R13
 ---------------
 
 - A sign-off that passes on the top, and the top's record in
   runs/signoff.csv, which still holds R11's top figures.
 - ``signoff run --release`` on the top.
-- The own checks after flat timing on the top (views agreement, the top's
-  views against its own timing, scan shift and four-state on the routed
-  netlists) were still running when this was written, and the top's DRC in
-  sign-off had not ended.

@@ -66,8 +66,14 @@ Closed:
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   views agreement (1), the tile's view writer (1), the top's views (1), the
   ECO route's stops (2), scan shift (12) and four-state (3). They were run on
-  R11's and R12's builds. On R13, flat timing ran at both levels (the tile
-  passes, the top fails, see Open).
+  R11's and R12's builds, and all of them on R13 (the top's flat timing
+  fails there, see Open).
+- The tile's views agree with flat timing on R13, the first top built on
+  them (views minus flat at most +5.9 ps setup and +3.4 ps hold at SS,
+  +1.5 ps hold at FF, margins 22.2 and 15 ps), and the top's own views
+  agree with its timing in both modes within 0.001 ps, on R13's sign-off
+  outputs. Scan shift through every chain and the four-state runs pass on
+  R13's routed netlists.
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
@@ -88,13 +94,12 @@ Open:
   because the ECO's repair timed its moved clock nets without wires; and the
   SRAM clock of `running[1]` leads by 20.6 ps at SS (window 37.8 to 82.2
   ps), whose new tap also clocks its input registers. The next layout must
-  split that clock net and repair on the ECO route's own extraction.
-- The tile's views against flat timing were trialled on R12 (setup +5.7 ps,
-  hold +3.2 ps at most, against 22.2 and 15 ps). The check has not yet run
-  on a top built on them, since R13's top is not through sign-off.
+  split that clock net and repair on the ECO route's own extraction. Its
+  check of levels failed too, since the tile's GDS copy predates a second
+  merge of the same layout (fixed in the flow at 156ffaf).
 - The top's own models give each output only its late arrival and each input
-  one check value. The early arrival was up to 46.7 ps sooner at SS
-  (`pkt_in_ready`, R12 trial), which the integration notes give for the
+  one check value. The early arrival was up to 79.4 ps sooner at SS
+  (`pkt_in_ready`, R13), which the integration notes give for the
   SoC's hold checks. The tile's writer handles both, but is not yet used for
   the top.
 - DRC by sample: sign-off's deck draws a sample of the windows (R11: 210 of
@@ -188,8 +193,8 @@ hold.
 | power | | tile 15.88 mW on the workload at TT; top with its tiles 178.4 mW (sign-off, SRAM part an estimate) | R11 |
 | clock tree, tile | | skew 22.3 ps (flat timing of the tile) | R11 |
 | clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 2.0 ps before (SS) and 16.7 ps after (FF) the tiles' flops; SRAM clocks 46.0 to 69.4 ps early at SS (window 37.8 to 82.2); register clock spread 166.8 ps at SS | R11 |
-| views against flat timing | within 15 ps hold, 22.2 ps setup | hold +35.2 ps at SS, +21.5 ps at FF; setup +64.0 ps at SS (**missed**); with the new writer on R12's route, a trial: hold +3.2 and +1.4 ps, setup +5.7 ps | R11, R12 |
-| top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most, a trial on R12's route database | R12 |
+| views against flat timing | within 15 ps hold, 22.2 ps setup | R11: hold +35.2 ps at SS, +21.5 ps at FF, setup +64.0 ps at SS (**missed**); R13, the top built on the flow's writer: hold +3.4 ps at SS, +1.5 ps at FF, setup +5.9 ps at SS | R11, R13 (top not signed off) |
+| top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most | R13 sign-off outputs (top not signed off) |
 | `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,428.6 ps at SS, 848.1 ps at FF (**missed**) | R13 tile (signed off) and R13 top after its ECO (not signed off), flat timing |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R11 floorplan checks |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R11 |
