@@ -326,7 +326,12 @@ Next
 
 - Split the drain clock net, and time every net that an ECO edit changes on
   its own global route before repair, or repair again on the ECO route's
-  extraction in a second round.
+  extraction in a second round. On the ECO's database with placement
+  parasitics for every net, that net's worst load slew reads 444.9 ps (the
+  extraction: 410 ps). Split by x into three groups of 6 to 7 loads, each
+  behind a BUFx12 at its centre, it reads 72.5 ps, and the drain's leaf
+  clock arrivals move from 632.4 to 777.2 ps to 644.4 to 767.2 ps. This was
+  a scratch session, not a flow stage.
 - Choose an early SRAM tap by the arrival at the SRAM's input registers
   after the move, not before it.
 
