@@ -61,30 +61,30 @@ top-place: top-synth $(TOP_RESULTS)/1_2_yosys.sdc
 # only when its database is newer.
 top-cts: top-synth $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) $(TOP_RESULTS)/4_1_cts.odb
-	test $(TOP_WORK)/xte_top_place_buffers.rpt -nt $(TOP_RESULTS)/3_place.odb || \
+	test $(TOP_WORK)/xte_top_place_buffers.rpt -nt $(TOP_RESULTS)/3_place.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_buffers.tcl RUN_LOG_NAME_STEM=3_report_buffers \
-		XTE_ODB=$(TOP_RESULTS)/3_place.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_place_buffers
-	test $(TOP_WORK)/xte_top_cts.rpt -nt $(TOP_RESULTS)/4_1_cts.odb || \
+		XTE_ODB=$(TOP_RESULTS)/3_place.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_place_buffers; }
+	test $(TOP_WORK)/xte_top_cts.rpt -nt $(TOP_RESULTS)/4_1_cts.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_placed.tcl RUN_LOG_NAME_STEM=4_report_cts \
-		XTE_ODB=$(TOP_RESULTS)/4_1_cts.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_cts
-	test $(TOP_WORK)/xte_top_cts_clocks.rpt -nt $(TOP_RESULTS)/4_1_cts.odb || \
+		XTE_ODB=$(TOP_RESULTS)/4_1_cts.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_cts; }
+	test $(TOP_WORK)/xte_top_cts_clocks.rpt -nt $(TOP_RESULTS)/4_1_cts.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_clocks.tcl RUN_LOG_NAME_STEM=4_report_clocks \
-		XTE_ODB=$(TOP_RESULTS)/4_1_cts.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_cts_clocks
+		XTE_ODB=$(TOP_RESULTS)/4_1_cts.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_cts_clocks; }
 
 top-route: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
-	test $(TOP_WORK)/xte_top_route.rpt -nt $(TOP_RESULTS)/5_route.odb || \
+	test $(TOP_WORK)/xte_top_route.rpt -nt $(TOP_RESULTS)/5_route.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_placed.tcl RUN_LOG_NAME_STEM=5_report_route \
-		XTE_ODB=$(TOP_RESULTS)/5_route.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_route
+		XTE_ODB=$(TOP_RESULTS)/5_route.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_route; }
 
 top-final: top-route
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.gds
-	test $(TOP_WORK)/xte_top_final_clocks.rpt -nt $(TOP_RESULTS)/6_final.odb || \
+	test $(TOP_WORK)/xte_top_final_clocks.rpt -nt $(TOP_RESULTS)/6_final.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_clocks.tcl RUN_LOG_NAME_STEM=6_report_clocks \
-		XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_final_clocks
-	test $(TOP_WORK)/xte_top_routed.rpt -nt $(TOP_RESULTS)/6_final.odb || \
+		XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_final_clocks; }
+	test $(TOP_WORK)/xte_top_routed.rpt -nt $(TOP_RESULTS)/6_final.odb || { \
 		$(TOP_ORFS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/report_placed.tcl RUN_LOG_NAME_STEM=6_report_final \
-		XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_routed
+		XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_routed; }
 	$(PYTHON_EXE) $(XTE_ROOT)/flow/xte_top/layout_picture.py $(TOP_WORK)/xte_top_routed.boxes $(TOP_WORK)/xte_top_routed.png
 
 # TOP VIEWS
@@ -93,7 +93,7 @@ top-final: top-route
 # the route's own otherwise. An ECO database older than the route belongs to
 # an earlier one and stops the target.
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO)/6_final.odb),$(TOP_ECO),$(TOP_RESULTS))
+TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO_REPAIR)/6_final.odb),$(TOP_ECO_REPAIR),$(TOP_RESULTS))
 
 # A session that stops part way can leave some of its views written, so the
 # folder is cleared first and each view is looked for at the end. Each corner
@@ -103,8 +103,8 @@ TOP_VIEW_NAMES = xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_sh
 	$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_shift_$(corner).lib xte_top_$(corner).spef)
 
 top-views: top-final
-	test ! -f $(TOP_ECO)/6_final.odb || test $(TOP_ECO)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
-		{ echo "$(TOP_ECO)/6_final.odb is older than the route: run make top-eco"; exit 1; }
+	test ! -f $(TOP_ECO_REPAIR)/6_final.odb || test $(TOP_ECO_REPAIR)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
+		{ echo "$(TOP_ECO_REPAIR)/6_final.odb is older than the route: run make top-eco"; exit 1; }
 	@echo "top views from $(TOP_VIEW_SOURCE)/6_final.odb"
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
@@ -122,16 +122,22 @@ top-views: top-final
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # ECO ON THE ROUTED TOP
-# Repair on the routed database with its own extracted parasitics, as a flow
-# variant of its own, then its detailed route in a session of its own
-# (5_eco_placed.odb between them), which fails on any violation left. The
-# flow's final report and GDS merge then run on it. Its database is the top's
+# Three rounds, each a flow variant of its own that starts from the database
+# of the one before and reads its extraction. The first repairs and sets the
+# SRAM clocks, the second splits slow clock nets and taps SRAMs whose lead
+# the first missed, and the third repairs on the second's wires. Each edit
+# session writes 5_eco_placed.odb, and the detailed route runs in a session
+# of its own that fails on any violation left. The flow's final report and
+# GDS merge then run on it. The third round's database is the top's
 # signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
 TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
+TOP_ECO_CLOCK = $(TOP_WORK)/results/asap7/xte_top/eco_clock
+TOP_ECO_REPAIR = $(TOP_WORK)/results/asap7/xte_top/eco_repair
+TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
 
 top-eco: top-final
-	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
+	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_REPAIR)/6_final.gds
 
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco $(TOP_WORK)/reports/asap7/xte_top/eco
@@ -145,3 +151,23 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $(TOP_ECO)/6_final.odb
 	test -f $@
+
+# One later round: its variant, the round before, its edit script and that
+# round's final database.
+define eco_round
+$(2)/6_final.gds: $(3)/6_final.gds $(4) $(TOP_ECO_ROUND_SCRIPTS)
+	rm -rf $(2) $(TOP_WORK)/logs/asap7/xte_top/$(1) $(TOP_WORK)/reports/asap7/xte_top/$(1)
+	mkdir -p $(2)
+	cp $(3)/6_final.odb $(2)/5_eco_start.odb
+	cp $(3)/6_1_fill.sdc $(2)/5_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_eco XTE_ECO_SPEF=$(3)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	test -f $(2)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	test -f $(2)/6_final.odb
+	test -f $(2)/6_final.spef
+	test -f $$@
+endef
+
+$(eval $(call eco_round,eco_clock,$(TOP_ECO_CLOCK),$(TOP_ECO),$(XTE_ROOT)/flow/xte_top/eco_clock.tcl))
+$(eval $(call eco_round,eco_repair,$(TOP_ECO_REPAIR),$(TOP_ECO_CLOCK),$(XTE_ROOT)/flow/xte_top/eco_repair.tcl))
