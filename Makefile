@@ -127,10 +127,12 @@ check-cases:
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/top_views/swapped_corners.sh"; status=1; fi; \
 	sh tests/cases/checks/views/input_transition.sh; \
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/input_transition.sh"; status=1; fi; \
-	sh tests/cases/checks/eco/unfinished_route.sh; \
-	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/unfinished_route.sh"; status=1; fi; \
-	sh tests/cases/checks/eco/unguided_net.sh; \
-	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/unguided_net.sh"; status=1; fi; \
+	for script in eco_route.tcl eco_round_route.tcl; do \
+		for case in unfinished_route unguided_net; do \
+			sh tests/cases/checks/eco/$$case.sh $$script; \
+			if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/$$case.sh $$script"; status=1; fi; \
+		done; \
+	done; \
 	bash tests/cases/checks/scan/run_cases.sh tile $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/scan/run_cases.sh top $(TOP_NETLIST) $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/four_state/run_cases.sh tile || status=1; \

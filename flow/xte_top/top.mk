@@ -122,19 +122,18 @@ top-views: top-final
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # ECO ON THE ROUTED TOP
-# Three rounds, each a flow variant of its own that starts from the database
-# of the one before and reads its extraction. The first repairs and sets the
-# SRAM clocks, the second splits slow clock nets and taps SRAMs whose lead
-# the first missed, and the third repairs on the second's wires. Each edit
-# session writes 5_eco_placed.odb, and the detailed route runs in a session
-# of its own that fails on any violation left. The flow's final report and
-# GDS merge then run on it. The third round's database is the top's
-# signed-off one.
+# Two rounds, each a flow variant of its own that starts from the database of
+# the one before and reads its extraction. The first repairs and sets the
+# SRAM clocks. The second splits slow clock nets, taps SRAMs whose lead the
+# first missed, and repairs with the changed nets on placement parasitics
+# and the rest on the first round's extraction. Each edit session writes
+# 5_eco_placed.odb, and the detailed route runs in a session of its own that
+# fails on any violation left. The flow's final report and GDS merge then
+# run on it. The second round's database is the top's signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
 TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
-TOP_ECO_CLOCK = $(TOP_WORK)/results/asap7/xte_top/eco_clock
 TOP_ECO_REPAIR = $(TOP_WORK)/results/asap7/xte_top/eco_repair
-TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
+TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_clock.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
 
 top-eco: top-final
 	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_REPAIR)/6_final.gds
@@ -152,22 +151,15 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	test -f $(TOP_ECO)/6_final.odb
 	test -f $@
 
-# One later round: its variant, the round before, its edit script and that
-# round's final database.
-define eco_round
-$(2)/6_final.gds: $(3)/6_final.gds $(4) $(TOP_ECO_ROUND_SCRIPTS)
-	rm -rf $(2) $(TOP_WORK)/logs/asap7/xte_top/$(1) $(TOP_WORK)/reports/asap7/xte_top/$(1)
-	mkdir -p $(2)
-	cp $(3)/6_final.odb $(2)/5_eco_start.odb
-	cp $(3)/6_1_fill.sdc $(2)/5_eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=5_eco XTE_ECO_SPEF=$(3)/6_final.spef
-	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route
-	test -f $(2)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
-	test -f $(2)/6_final.odb
-	test -f $(2)/6_final.spef
-	test -f $$@
-endef
-
-$(eval $(call eco_round,eco_clock,$(TOP_ECO_CLOCK),$(TOP_ECO),$(XTE_ROOT)/flow/xte_top/eco_clock.tcl))
-$(eval $(call eco_round,eco_repair,$(TOP_ECO_REPAIR),$(TOP_ECO_CLOCK),$(XTE_ROOT)/flow/xte_top/eco_repair.tcl))
+$(TOP_ECO_REPAIR)/6_final.gds: $(TOP_ECO)/6_final.gds $(XTE_ROOT)/flow/xte_top/eco_repair.tcl $(TOP_ECO_ROUND_SCRIPTS)
+	rm -rf $(TOP_ECO_REPAIR) $(TOP_WORK)/logs/asap7/xte_top/eco_repair $(TOP_WORK)/reports/asap7/xte_top/eco_repair
+	mkdir -p $(TOP_ECO_REPAIR)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO_REPAIR)/5_eco_start.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO_REPAIR)/5_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco \
+		XTE_ECO_SPEF=$(TOP_ECO)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	test -f $(TOP_ECO_REPAIR)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_repair do-6_report do-gds
+	test -f $(TOP_ECO_REPAIR)/6_final.odb
+	test -f $@

@@ -1,0 +1,104 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_placed.odb 5_eco_placed.sdc
+set block [ord::get_db_block]
+
+# GUIDES
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 949 "[llength $unguided] nets have neither wires nor guides: [join [lrange $unguided 0 9] {, }]."
+}
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a net that the round did not
+# touch, far from every edit (R14: the D pin of an output FIFO register 150 um
+# from the nearest new cell, seven minutes in). Such a net loses its wires and
+# gets new guides, and the route starts again, at most six times.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args XTE_ECO_ROUTE_PASSES -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_setup.tcl]
+
+proc route_with_retries {drc_report route_args stem} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    set attempt_log $::env(LOG_DIR)/${stem}_attempt_$attempt.log
+    utl::teeFileBegin $attempt_log
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set channel [open $attempt_log]
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+      lappend blocked $pin
+    }
+    close $channel
+    if {![llength $blocked]} {
+      utl::error FLW 926 "The ECO route stopped on $message."
+    }
+    if {$attempt == 6} {
+      utl::error FLW 927 "The ECO route still stops on pins without access after $attempt attempts: [join $blocked {, }]."
+    }
+    global_route -start_incremental
+    foreach pin $blocked {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 925 "The router named pin $pin, which is not on a net."
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 924 "Attempt $attempt stopped on $pin: net [[$iterm getNet] getName] is routed again."
+    }
+    global_route -end_incremental
+  }
+}
+
+route_with_retries $drc_report $route_args 5_eco_route
+
+# Rerouted nets can break the antenna rules again.
+if {[check_antennas]} {
+  repair_antennas
+  route_with_retries $drc_report $route_args 5_eco_route_antennas
+}
+
+# VIOLATIONS
+if {![file exists $drc_report]} {
+  utl::error FLW 985 "The router wrote no report $drc_report."
+}
+set violations {}
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+  if {[regexp {^violation type: (.+)$} $line -> type]} {
+    dict incr violations $type
+  }
+}
+close $report
+if {[dict size $violations]} {
+  set counts [lmap {type count} $violations {format "%d %s" $count $type}]
+  utl::error FLW 986 "The ECO route ends with [tcl::mathop::+ {*}[dict values $violations]] violations: [join $counts {, }]."
+}
+utl::info FLW 987 "The ECO route ends with no violation."
+if {![design_is_routed]} {
+  utl::error FLW 988 "The ECO left unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
