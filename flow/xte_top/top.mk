@@ -133,7 +133,7 @@ top-views: top-final
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
 TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
 TOP_ECO_REPAIR = $(TOP_WORK)/results/asap7/xte_top/eco_repair
-TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_clock.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
+TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_clock.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
 
 top-eco: top-final
 	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_REPAIR)/6_final.gds
