@@ -619,13 +619,25 @@ registers, so from 37.8 to 82.2 ps. At FF it must be positive and at most the
 
 The tree step sets the leads on placement parasitics, and routing moves them
 by tens of picoseconds either way. The ECO stage therefore measures each lead
-again on the routed extraction. An SRAM that leads by more than 70 ps gets
-one 20 ps delay stage ahead of its clock buffer for each 20 ps over 60. One
-that leads by less than 37.8 ps gets a BUFx12f clock buffer, which moves up
-the register tree to the first tree buffer's net that brings the lead to
-50 ps, and its delay stages are then counted from the predicted lead. The
-50 ps hold, the 218 ps access and every lead figure here rest on the
-typical-only SRAM views and are estimates.
+again on the routed extraction, in both of its rounds. In the first, an SRAM
+that leads by more than 70 ps gets one 20 ps delay stage ahead of its clock
+buffer for each 20 ps over 60. One that leads by less than 37.8 ps gets a
+BUFx12f clock buffer, which moves up the register tree to the first tree
+buffer's net that brings the lead to 50 ps, and its delay stages are then
+counted from the predicted lead.
+
+The second round measures the leads on the first round's extraction, after
+it has split any slow clock net, since a split moves the registers behind
+it. An SRAM over 70 ps at SS gets delay stages in the same way. One under
+its window at SS or FF gets a BUFx12f tap buffer beside the driver of a tree
+net, the nearest one up the tree that clocks it at least 50 ps ahead at SS,
+with delay stages ahead of that buffer while the lead exceeds 70 ps. The
+branch wire then loads the tap buffer alone and no tree net that clocks
+registers. The wires of an SRAM branch are long in ASAP7 terms (143 um for
+``running[1]``, about 100 ps at SS), so a branch hung straight on a tree net
+slows every register below that net. The 50 ps hold, the 218 ps access and
+every lead figure here rest on the typical-only SRAM views and are
+estimates.
 
 Floorplans
 ----------

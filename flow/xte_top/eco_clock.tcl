@@ -242,7 +242,7 @@ time_changed_nets
 # The flat timing check holds each SRAM's lead over the registers that drive
 # its inputs to 37.8 to 82.2 ps at SS and 0 to 88.9 ps at FF. The leads are
 # measured after the splits, since a split moves the drain's registers (R14:
-# the snapshot buffer's lead fell from 57.0 to 17.2 ps at SS). The branch
+# the snapshot buffer's lead fell from 57.0 to 14.7 ps at SS). The branch
 # head is the first cell of an SRAM's own chain of single-load nets, and its
 # input net is the tap on the register tree.
 set lead_windows {slow {37.8 82.2} fast {0.0 88.9}}

@@ -1,0 +1,235 @@
+R14: a second ECO round on R13's top
+====================================
+
+R14 is a second ECO round on the top of R13 after its first, in R13's clone
+and build folder, with the same RTL (edb57f5) and the same tile. It answers
+R13's three sign-off misses: 410 ps of clock slew on one drain clock net,
+hold at -19.2 ps at FF and setup at -1.9 ps at SS, and the SRAM clock of
+``running[1]``, which led its input registers by 20.6 ps at SS and -20.0 ps
+at FF.
+
+- The tile's views were written again first (``make tile-views``). Only the
+  GDS copy changed, to the tile's GDS as merged a second time, which R13's
+  check of levels had found missing.
+- ``make top-eco`` then ran the new round (variant ``eco_repair``) on the
+  first round's database and extraction. The first round, the route and all
+  stages before them were up to date and did not run again.
+
+Cause
+-----
+
+The misses came from wires. A routed ASAP7 wire on M4 to M6 costs 12 to
+20 ohm a micron, and three clock nets of R13 were long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - wire (um)
+     - resistance in sign-off's SS extraction
+     - effect
+   * - ``delaynet_21_core_clk``
+     - ``delaybuf_21_core_clk`` (BUFx12)
+     - 272
+     - 5.9 kohm
+     - 104.6 ps through the buffer at SS, 75.1 ps at FF; it clocks the averaging unit's capture registers
+   * - ``clknet_leaf_25_core_clk``
+     - ``clkbuf_leaf_25_core_clk`` (BUFx12)
+     - 187
+     - 3.6 kohm
+     - 143 um of it reach the clock buffer of ``running[1]``
+   * - ``clknet_1_1_0_u_drain.data_clk``
+     - ``clkbuf_1_1_0_u_drain.data_clk`` (BUFx12)
+     - 417
+     -
+     - 410 ps of slew at its far loads
+
+The first round had hung the branches of three SRAM clocks on the first two
+of these nets (its early taps). Each branch loaded every register below the
+same net: ``delaybuf_21_core_clk`` took 75.1 ps at FF, against 15 to 35 ps
+for the other BUFx12 stages of the same clock path, and the averaging
+unit's capture registers behind it came late enough to miss hold. The
+branch of ``running[1]``, 143 um from its tap, took about 100 ps at SS on
+its own, so its SRAM clock still came late.
+
+Fix
+---
+
+The round (flow/xte_top/eco_repair.tcl with eco_round.tcl, eco_clock.tcl and
+eco_round_route.tcl) does the following, on the first round's extraction:
+
+- splits every clock net of more than seven loads whose slowest load sees
+  over 160 ps at SS into groups of at most seven, each behind a buffer like
+  its driver;
+- measures the SRAM leads after the split, and gives an SRAM over 70 ps at
+  SS delay stages, and one under its window plus 10 ps a BUFx12f tap buffer
+  beside the driver of the nearest tree net that clocks it early enough,
+  with delay stages ahead of that buffer;
+- times the changed nets on placement parasitics and every other net on the
+  extraction, routes the clock edits globally, and repairs setup and hold
+  with margins of 5 and 10 ps;
+- routes the changed nets, and starts the detailed route again, at most six
+  times, where it stops on a pin without an access point.
+
+How it got there
+----------------
+
+Edit sessions only, each about ten minutes to the step that failed:
+
+- A split of a net of five loads (``clknet_2_2__leaf_core_clk``, 167.7 ps)
+  into one group would have put a stage ahead of a whole subtree. Only nets
+  of more than seven loads are split.
+- With a BUFx4f tap buffer, the tree nets above ``running[1]`` gave 21.9 and
+  157.5 ps of lead and no net gave 60 ps. The tap buffer is a BUFx12f, and
+  delay stages take the lead from the earliest net down to the window.
+- The clock edits were first a round of their own with its own route. That
+  route stopped with DRT-1231 on the D pin of
+  ``u_packet.u_out_fifo.word[29].data[14]``, 150 um from the nearest new
+  cell, six minutes in. The route session now destroys the wires of such a
+  pin's net, routes it globally again and starts again. The second start
+  passed that point, but it had 3,048 violations at 20% of its first pass
+  for 13 changed nets, where R13's ECO route had 13,657 after its first pass
+  for 12,343 nets and took two hours. The router's first pass goes over the
+  whole die, so each route costs about two hours here, and two more did not
+  fit. The clock edits and the repair share one round and one route.
+- Timed on placement parasitics alone, the top read -57.5 ps of setup at SS
+  where its extraction reads -1.9 ps, so the changed nets alone get the
+  estimate. A read_spef with -corner drops every net that its file does not
+  hold: with only the changed nets read again, setup read +61.0 ps. The
+  round writes the extraction again with those nets' blocks from the
+  estimate, in the extraction's units (pF and ohm against fF and kohm).
+- A split moves the registers behind it: the snapshot buffer's lead fell
+  from 57.0 to 14.7 ps at SS. The leads are measured after the splits.
+- The first choice of a tap added the estimated branch to the tap driver's
+  extracted arrival. That arrival still carried the branch wire that the
+  move takes away, and the forecast for ``running[1]`` (65.6 ps at SS) read
+  108.2 ps once timed with the changed nets on placement parasitics. Each
+  candidate is now timed that way: from its old tap, behind its own tap
+  buffer, ``running[1]`` leads by 80.5 ps at SS and 36.4 ps at FF, and by
+  57.8 and 24.0 ps behind one delay stage.
+- Repair stopped with GRT-0703 in its setup pass, on a buffer move, with
+  placement parasitics as the source, also after the clock edits had been
+  routed globally; with the source set to detailed routing, repair_design
+  stopped with RSZ-0074. The setup misses were 5 ps at most, so the setup
+  pass sizes and swaps only, and a repair that stops is reported and the
+  round goes on.
+
+Edit session
+------------
+
+On the first round's extraction, before any edit, the session read setup at
+-1.9 ps and hold at -19.2 ps, as sign-off had. It split the drain clock net
+and then measured the SRAM leads:
+
+::
+
+    [INFO FLW-0936] clknet_1_1_0_u_drain.data_clk: 20 loads, 410.0 ps at the slowest, split into 3 groups.
+    [INFO FLW-0918] u_banks.running\[3\].u_sram.u_macro: 1 delay stages ahead of sram_clock_eco_pad_2.
+    [INFO FLW-0937] u_banks.running\[1\].u_sram.u_macro tapped from clknet_leaf_25_core_clk: lead 80.5 ps at SS and 36.4 ps at FF.
+    [INFO FLW-0917] u_banks.running\[1\].u_sram.u_macro behind 1 delay stages: lead 57.8 ps at SS and 24.0 ps at FF.
+    [INFO FLW-0937] u_drain.u_snapshot.u_macro tapped from delaynet_17_core_clk: lead 27.6 ps at SS and 29.1 ps at FF.
+    [INFO FLW-0937] u_drain.u_snapshot.u_macro tapped from delaynet_19_core_clk: lead 63.8 ps at SS and 49.2 ps at FF.
+
+.. list-table:: SRAM leads in ps, on the extraction before the round and with the changed nets on placement parasitics after its clock edits
+   :header-rows: 1
+
+   * - SRAM
+     - before, SS
+     - before, FF
+     - after, SS
+     - after, FF
+   * - ``running[0]``
+     - 61.4
+     - 39.1
+     - 61.4
+     - 39.1
+   * - ``running[1]``
+     - 20.6
+     - -20.0
+     - 57.8
+     - 24.0
+   * - ``running[2]``
+     - 51.4
+     - 29.2
+     - 62.4
+     - 38.8
+   * - ``running[3]``
+     - 75.0
+     - 24.8
+     - 52.7
+     - 12.1
+   * - template bank
+     - 62.9
+     - 17.2
+     - 53.3
+     - 10.5
+   * - snapshot buffer
+     - 57.0
+     - 52.8
+     - 63.8
+     - 49.2
+
+With the taps moved, setup read -4.8 ps on the averaging unit's update
+registers, whose capture clocks the lighter tree nets had sped up. Six
+capture clock stages (20 ps each, on leaves whose registers launch with
+36 to 624 ps to spare) and 21 resized cells took it to +5.4 ps, and 187 hold
+buffers took hold to +10.0 ps, both on the session's mixed parasitics. The
+round changed 452 nets.
+
+Route
+-----
+
+The route of the round's 452 changed nets started at 08:24 at 12 threads.
+Its first start stopped on the same pin as the clock round's route before
+it, and the retry went on:
+
+::
+
+    [ERROR DRT-1231] Pin u_packet.u_out_fifo.word\[29\].data\[14\]$_DFF_P_/D does not have access point
+    [INFO FLW-0924] Attempt 1 stopped on u_packet.u_out_fifo.word\[29\].data\[14\]$_DFF_P_/D: net net10695 is routed again.
+
+Its first pass ended with 14,472 violations after 41 minutes (R13's first
+round: 13,657 after 37 minutes), and its second pass stood at 4,458 at 90%
+after 53 minutes (R13's first round: 1,506 at its end after 36 minutes).
+That was its state when this record was written. At that pace the route,
+its report and the top's sign-off could not end within R14, so the round
+has no GDS, no extraction and no sign-off run here, and none of its figures
+after the edit session is measured.
+
+Results
+-------
+
+- The top is still not signed off. Its best routed database stays R13's
+  after the first round, with the three misses that R13 records.
+- The round's edit session, with the changed nets on placement parasitics
+  and every other net on the first round's extraction, put every SRAM lead
+  inside its window with 10 ps to spare at FF, setup at +5.4 ps and hold at
+  +10.0 ps, and left no slew or capacitance violation. These are forecasts.
+- The tile's views hold the re-merged GDS, so the check of levels has a
+  tile run for the copy that the top reads. Only the top's next sign-off run
+  will show it.
+- The route's bad inputs pass: both stops of the new route session were
+  seen to fail on the tile's global route (FLW-0986 with 629 violations at
+  one pass, FLW-0949 on the net ``_00000_`` without guides).
+
+Next
+----
+
+- Let the round's route end and run ``make top-eco`` to its GDS, then the
+  top's sign-off, ``make views`` and ``make own-checks`` on it. All of that
+  takes about three and a half hours here, two of them in the route.
+- The route's second pass was slower than the first round's and kept three
+  times as many violations. Where they lie was not read.
+
+Not checked
+-----------
+
+- The route session's new stops (FLW-0925 to FLW-0927, a retry that fails
+  or gives up) have no bad input of their own. Its other stops, on a net
+  without wires or guides (FLW-0949) and on violations left (FLW-0986), were
+  seen to fail on the tile's global route with the new script too
+  (tests/cases/checks/eco/, ``make check-cases``).
+- The SRAM leads and the repair's slack in the edit session rest on
+  placement parasitics for the changed nets. Only the route's extraction
+  and sign-off measure them.

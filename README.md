@@ -36,6 +36,16 @@ clock (`running[1]`) leads by 20.6 ps at SS, outside its window. So the
 top is not signed off on this RTL, and its signed-off figures remain R11's,
 on the RTL before the mend.
 
+Run R14 (runs/r14_second_eco_round.rst) is a second ECO round on R13's top
+(0c1aeb0 and 94d32aa, `make top-eco` on R13's build). Its edit session split
+the drain clock net, moved the SRAM clock branches of `running[1]` and the
+snapshot buffer to tap buffers of their own, added six capture clock stages
+and 187 hold buffers, and forecast every SRAM lead inside its window, setup
+at +5.4 ps and hold at +10.0 ps, with the changed nets on placement
+parasitics and every other net on R13's extraction. Its route was still in
+its second pass (4,458 violations at 90%) when R14 was recorded, so the
+round has no GDS and no sign-off yet, and R13's misses stand.
+
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
 this RTL.
@@ -65,9 +75,12 @@ Closed:
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   views agreement (1), the tile's view writer (1), the top's views (1), the
-  ECO route's stops (2), scan shift (12) and four-state (3). They were run on
-  R11's and R12's builds, and all of them on R13 (the top's flat timing
-  fails there, see Open).
+  ECO route's stops (2, for each of the two route sessions), scan shift (12)
+  and four-state (3). They were run on R11's and R12's builds, and all of
+  them on R13 (the top's flat timing fails there, see Open). The two cases
+  of the second round's route session ran in R14, and both failed as they
+  must. The route session's new stops when a retry fails (FLW-0925 to
+  FLW-0927) have no bad input.
 - The tile's views agree with flat timing on R13, the first top built on
   them (views minus flat at most +5.9 ps setup and +3.4 ps hold at SS,
   +1.5 ps hold at FF, margins 22.2 and 15 ps), and the top's own views
@@ -93,10 +106,17 @@ Open:
   at FF on 176 endpoints and -4.7 ps at SS on one, and setup -1.9 ps at SS,
   because the ECO's repair timed its moved clock nets without wires; and the
   SRAM clock of `running[1]` leads by 20.6 ps at SS (window 37.8 to 82.2
-  ps), whose new tap also clocks its input registers. The next layout must
-  split that clock net and repair on the ECO route's own extraction. Its
-  check of levels failed too, since the tile's GDS copy predates a second
-  merge of the same layout (fixed in the flow at 156ffaf).
+  ps), whose new tap also clocks its input registers. Its check of levels
+  failed too, since the tile's GDS copy predates a second merge of the same
+  layout (fixed in the flow at 156ffaf, and the copy of R13's build was
+  written again in R14). The second ECO round (R14) answers the three
+  misses in its edit session, but its route, GDS and sign-off have not run
+  to their end, so none of that is measured.
+- A route of an ECO round takes about two hours here whatever the number of
+  changed nets, since the router's first pass covers the whole die (R13:
+  12,343 nets, R14: 452 nets, both about 14,000 violations after that
+  pass). So a round, its report and the top's sign-off take three to four
+  hours.
 - The top's own models give each output only its late arrival and each input
   one check value. The early arrival was up to 79.4 ps sooner at SS
   (`pkt_in_ready`, R13), which the integration notes give for the
@@ -135,13 +155,21 @@ release 1.0 it changes the following.
 - Top views: a scan-shift model at each corner beside the functional one,
   and scripts/top_views.sh, which compares both modes' models with the
   top's own timing at SS, TT and FF within 0.1 ps.
-- ECO stage: two sessions. The edits give the leaf buffers of the last setup
-  misses capture clock stages (flow/xte_top/capture_skew.tcl), give an SRAM
-  that leads its input registers by less than 37.8 ps a BUFx12f clock
-  buffer on an earlier tree net, and route again every net on a pin with an
-  M2 shape. The incremental global route starts ahead of every edit. The
-  route session stops at once on a net without wires or guides, routes
+- ECO stage, first round: two sessions. The edits give the leaf buffers of
+  the last setup misses capture clock stages (flow/xte_top/capture_skew.tcl),
+  give an SRAM that leads its input registers by less than 37.8 ps a BUFx12f
+  clock buffer on an earlier tree net, and route again every net on a pin
+  with an M2 shape. The incremental global route starts ahead of every edit.
+  The route session stops at once on a net without wires or guides, routes
   once, with no retry and no full reroute, and fails on any violation left.
+- ECO stage, second round (R14): on the first round's extraction it splits
+  clock nets of more than seven loads whose slowest load sees over 160 ps,
+  gives SRAMs that lead by over 70 ps delay stages, and moves a late SRAM's
+  branch to a BUFx12f tap buffer beside a tree net's driver, so that no tree
+  net carries a branch wire. It then repairs with the changed nets on
+  placement parasitics and every other net on the extraction. Its route
+  session starts again, at most six times, where the router stops on a pin
+  without an access point (DRT-1231).
 - Flat timing reports the delay from `scan_en` to the farthest scan flop and
   clock gate, which no step bounds (see Open).
 - Specification and interface: the commit and solve order, and twelve
@@ -229,9 +257,12 @@ The full build is
     make signoff
 
 which builds the tile and the top from a clean checkout to GDS, runs the
-top's ECO stage on its routed database (`make top-eco`, flow/xte_top/eco.tcl
-with capture clock stages on the leaves of the last setup misses and the
-SRAM clock leads corrected both ways, whose database is the one signed off; `make views`
+top's ECO stage on its routed database in two rounds (`make top-eco`: the
+first, flow/xte_top/eco.tcl, with capture clock stages on the leaves of the
+last setup misses and the SRAM clock leads corrected both ways; the second,
+flow/xte_top/eco_repair.tcl, which splits slow clock nets, taps late SRAM
+clocks from their own buffer and repairs on the first round's extraction,
+and whose database is the one signed off), `make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
