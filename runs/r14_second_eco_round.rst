@@ -190,9 +190,10 @@ it, and the retry went on:
     [INFO FLW-0924] Attempt 1 stopped on u_packet.u_out_fifo.word\[29\].data\[14\]$_DFF_P_/D: net net10695 is routed again.
 
 Its first pass ended with 14,472 violations after 41 minutes (R13's first
-round: 13,657 after 37 minutes), and its second pass stood at 4,458 at 90%
-after 53 minutes (R13's first round: 1,506 at its end after 36 minutes).
-That was its state when this record was written. At that pace the route,
+round: 13,657 after 37 minutes), its second with 2,153 after about an hour
+(R13's first round: 1,506 after 36 minutes), and its third with 1,363 at
+10:50 (R13's first round: 1,228). Its fourth pass was running when this
+record was written. At that pace the route,
 its report and the top's sign-off could not end within R14, so the round
 has no GDS, no extraction and no sign-off run here, and none of its figures
 after the edit session is measured.
@@ -219,8 +220,8 @@ Next
 - Let the round's route end and run ``make top-eco`` to its GDS, then the
   top's sign-off, ``make views`` and ``make own-checks`` on it. All of that
   takes about three and a half hours here, two of them in the route.
-- The route's second pass was slower than the first round's and kept three
-  times as many violations. Where they lie was not read.
+- The route's second pass was slower than the first round's and kept more
+  violations. Where they lie was not read.
 
 Not checked
 -----------
