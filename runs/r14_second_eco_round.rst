@@ -192,11 +192,17 @@ it, and the retry went on:
 Its first pass ended with 14,472 violations after 41 minutes (R13's first
 round: 13,657 after 37 minutes), its second with 2,153 after about an hour
 (R13's first round: 1,506 after 36 minutes), and its third with 1,363 at
-10:50 (R13's first round: 1,228). Its fourth pass was running when this
-record was written. At that pace the route,
-its report and the top's sign-off could not end within R14, so the round
-has no GDS, no extraction and no sign-off run here, and none of its figures
-after the edit session is measured.
+10:50 (R13's first round: 1,228). It ended clean at 11:51 after seven
+passes (14,472, 2,153, 1,363, 73, 8, 6 and 0 violations), three hours and
+27 minutes after its start:
+
+::
+
+    [INFO FLW-0987] The ECO route ends with no violation.
+
+The flow's final report, the GDS merge and the top's sign-off on it could
+not run within R14, so the round has no extraction and no sign-off here,
+and none of its figures after the edit session is measured.
 
 Results
 -------
@@ -217,9 +223,9 @@ Results
 Next
 ----
 
-- Let the round's route end and run ``make top-eco`` to its GDS, then the
-  top's sign-off, ``make views`` and ``make own-checks`` on it. All of that
-  takes about three and a half hours here, two of them in the route.
+- Run ``make top-eco`` to the round's GDS (its routed 6_1_fill.odb is in
+  R13's build), then the top's sign-off, ``make views`` and ``make
+  own-checks`` on it, about an hour and a half here.
 - The route's second pass was slower than the first round's and kept more
   violations. Where they lie was not read.
 

@@ -253,11 +253,11 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R14
      - top
      - edb57f5 (RTL), R13's first ECO round, 0c1aeb0 and 94d32aa (second round)
-     - second ECO round: edit session on the first round's extraction (drain clock net split, taps of ``running[1]`` and the snapshot buffer moved, six capture stages, 187 hold buffers); its route was in its fourth pass (1,363 violations after the third) when the record was written; no GDS, no sign-off
+     - second ECO round: edit session on the first round's extraction (drain clock net split, taps of ``running[1]`` and the snapshot buffer moved, six capture stages, 187 hold buffers); its route ended clean after seven passes in 3 h 27 min; final report, GDS and sign-off not run
      - -1.9 (sign-off, R13, before the round); +5.4 (edit session, changed nets on placement parasitics)
      -
      - -19.2 at FF (sign-off, R13, before the round); +10.0 (edit session)
      -
-     - 1,363 after the route's third pass
+     - 0 (route)
      -
      - r14_second_eco_round.rst

@@ -42,9 +42,10 @@ the drain clock net, moved the SRAM clock branches of `running[1]` and the
 snapshot buffer to tap buffers of their own, added six capture clock stages
 and 187 hold buffers, and forecast every SRAM lead inside its window, setup
 at +5.4 ps and hold at +10.0 ps, with the changed nets on placement
-parasitics and every other net on R13's extraction. Its route was still in
-its fourth pass (1,363 violations after the third) when R14 was recorded,
-so the round has no GDS and no sign-off yet, and R13's misses stand.
+parasitics and every other net on R13's extraction. Its route ended clean
+after seven passes (3 h 27 min), but its final report, GDS and sign-off did
+not run in R14, so nothing after the edit session is measured and R13's
+misses stand.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
