@@ -111,8 +111,8 @@ Open:
   failed too, since the tile's GDS copy predates a second merge of the same
   layout (fixed in the flow at 156ffaf, and the copy of R13's build was
   written again in R14). The second ECO round (R14) answers the three
-  misses in its edit session, but its route, GDS and sign-off have not run
-  to their end, so none of that is measured.
+  misses in its edit session and its route ended clean, but its final
+  report, GDS and sign-off have not run, so none of that is measured.
 - A route of an ECO round takes about two hours here whatever the number of
   changed nets, since the router's first pass covers the whole die (R13:
   12,343 nets, R14: 452 nets, both about 14,000 violations after that
