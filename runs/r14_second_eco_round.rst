@@ -200,9 +200,23 @@ passes (14,472, 2,153, 1,363, 73, 8, 6 and 0 violations), three hours and
 
     [INFO FLW-0987] The ECO route ends with no violation.
 
-The flow's final report, the GDS merge and the top's sign-off on it could
-not run within R14, so the round has no extraction and no sign-off here,
-and none of its figures after the edit session is measured.
+The flow's final report and the GDS merge then ran (``make top-eco``
+ended at 11:53). The final report times both corners on its one extraction,
+which read fast-corner hold 6 ps off on an earlier top, so its hold count
+is not sign-off's:
+
+::
+
+    worst slack max -1.15
+    tns max -1.36
+    setup violation count 2
+    hold violation count 156
+    max slew violation count 0
+    max cap violation count 0
+
+The slew misses are gone, and setup misses by 1.15 ps on two endpoints in
+the flow's timer. The top's sign-off on this database could not run within
+R14, so no figure here is sign-off's.
 
 Results
 -------
@@ -223,9 +237,10 @@ Results
 Next
 ----
 
-- Run ``make top-eco`` to the round's GDS (its routed 6_1_fill.odb is in
-  R13's build), then the top's sign-off, ``make views`` and ``make
-  own-checks`` on it, about an hour and a half here.
+- Run the top's sign-off, ``make views`` and ``make own-checks`` on the
+  round's database in R13's build (build/flow_top/results/asap7/xte_top/
+  eco_repair), about an hour here. If setup still misses by about 1 ps, a
+  sizing pass on that database's own extraction is the next round.
 - The route's second pass was slower than the first round's and kept more
   violations. Where they lie was not read.
 

@@ -43,9 +43,9 @@ snapshot buffer to tap buffers of their own, added six capture clock stages
 and 187 hold buffers, and forecast every SRAM lead inside its window, setup
 at +5.4 ps and hold at +10.0 ps, with the changed nets on placement
 parasitics and every other net on R13's extraction. Its route ended clean
-after seven passes (3 h 27 min), but its final report, GDS and sign-off did
-not run in R14, so nothing after the edit session is measured and R13's
-misses stand.
+after seven passes (3 h 27 min), and the flow's final report reads no slew
+miss and setup at -1.15 ps on two endpoints, but the top's sign-off did not
+run on it in R14, so R13's misses stand.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
@@ -111,8 +111,8 @@ Open:
   failed too, since the tile's GDS copy predates a second merge of the same
   layout (fixed in the flow at 156ffaf, and the copy of R13's build was
   written again in R14). The second ECO round (R14) answers the three
-  misses in its edit session and its route ended clean, but its final
-  report, GDS and sign-off have not run, so none of that is measured.
+  misses in its edit session, and its route ended clean with GDS, but the
+  top's sign-off has not run on it.
 - A route of an ECO round takes about two hours here whatever the number of
   changed nets, since the router's first pass covers the whole die (R13:
   12,343 nets, R14: 452 nets, both about 14,000 violations after that
