@@ -201,9 +201,8 @@ passes (14,472, 2,153, 1,363, 73, 8, 6 and 0 violations), three hours and
     [INFO FLW-0987] The ECO route ends with no violation.
 
 The flow's final report and the GDS merge then ran (``make top-eco``
-ended at 11:53). The final report times both corners on its one extraction,
-which read fast-corner hold 6 ps off on an earlier top, so its hold count
-is not sign-off's:
+ended at 11:53). The final report times both corners on its one extraction read
+once, so its hold count is not sign-off's:
 
 ::
 
