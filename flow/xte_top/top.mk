@@ -93,7 +93,7 @@ top-final: top-route
 # the route's own otherwise. An ECO database older than the route belongs to
 # an earlier one and stops the target.
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO_REPAIR)/6_final.odb),$(TOP_ECO_REPAIR),$(TOP_RESULTS))
+TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO_HOLD)/6_final.odb),$(TOP_ECO_HOLD),$(TOP_RESULTS))
 
 # A session that stops part way can leave some of its views written, so the
 # folder is cleared first and each view is looked for at the end. Each corner
@@ -103,8 +103,8 @@ TOP_VIEW_NAMES = xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_sh
 	$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_shift_$(corner).lib xte_top_$(corner).spef)
 
 top-views: top-final
-	test ! -f $(TOP_ECO_REPAIR)/6_final.odb || test $(TOP_ECO_REPAIR)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
-		{ echo "$(TOP_ECO_REPAIR)/6_final.odb is older than the route: run make top-eco"; exit 1; }
+	test ! -f $(TOP_ECO_HOLD)/6_final.odb || test $(TOP_ECO_HOLD)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
+		{ echo "$(TOP_ECO_HOLD)/6_final.odb is older than the route: run make top-eco"; exit 1; }
 	@echo "top views from $(TOP_VIEW_SOURCE)/6_final.odb"
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
@@ -122,21 +122,25 @@ top-views: top-final
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
 
 # ECO ON THE ROUTED TOP
-# Two rounds, each a flow variant of its own that starts from the database of
-# the one before and reads its extraction. The first repairs and sets the
+# Three rounds, each a flow variant of its own that starts from the database
+# of the one before and reads its extraction. The first repairs and sets the
 # SRAM clocks. The second splits slow clock nets, taps SRAMs whose lead the
 # first missed, and repairs with the changed nets on placement parasitics
-# and the rest on the first round's extraction. Each edit session writes
+# and the rest on the first round's extraction. The third moves an SRAM tap
+# whose lead is outside its window where a forecast puts it inside, and
+# repairs on the second round's extraction. Each edit session writes
 # 5_eco_placed.odb, and the detailed route runs in a session of its own that
 # fails on any violation left. The flow's final report and GDS merge then
-# run on it. The second round's database is the top's signed-off one.
+# run on it. The third round's database is the top's signed-off one.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
 TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
 TOP_ECO_REPAIR = $(TOP_WORK)/results/asap7/xte_top/eco_repair
 TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_clock.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
 
+TOP_ECO_HOLD = $(TOP_WORK)/results/asap7/xte_top/eco_hold
+
 top-eco: top-final
-	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_REPAIR)/6_final.gds
+	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_HOLD)/6_final.gds
 
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco $(TOP_WORK)/reports/asap7/xte_top/eco
@@ -162,4 +166,17 @@ $(TOP_ECO_REPAIR)/6_final.gds: $(TOP_ECO)/6_final.gds $(XTE_ROOT)/flow/xte_top/e
 	test -f $(TOP_ECO_REPAIR)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_repair do-6_report do-gds
 	test -f $(TOP_ECO_REPAIR)/6_final.odb
+	test -f $@
+
+$(TOP_ECO_HOLD)/6_final.gds: $(TOP_ECO_REPAIR)/6_final.gds $(XTE_ROOT)/flow/xte_top/eco_hold.tcl $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
+	rm -rf $(TOP_ECO_HOLD) $(TOP_WORK)/logs/asap7/xte_top/eco_hold $(TOP_WORK)/reports/asap7/xte_top/eco_hold
+	mkdir -p $(TOP_ECO_HOLD)
+	cp $(TOP_ECO_REPAIR)/6_final.odb $(TOP_ECO_HOLD)/5_eco_start.odb
+	cp $(TOP_ECO_REPAIR)/6_1_fill.sdc $(TOP_ECO_HOLD)/5_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco \
+		XTE_ECO_SPEF=$(TOP_ECO_REPAIR)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	test -f $(TOP_ECO_HOLD)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_hold do-6_report do-gds
+	test -f $(TOP_ECO_HOLD)/6_final.odb
 	test -f $@
