@@ -217,31 +217,72 @@ The slew misses are gone, and setup misses by 1.15 ps on two endpoints in
 the flow's timer. The top's sign-off on this database could not run within
 R14, so no figure here is sign-off's.
 
+Sign-off
+--------
+
+The top's sign-off ran on the round's database in R13's build
+(``signoff run signoff/xte_top.toml -j 12 --record``, 43 min, with the flow files of
+d27d6e3):
+
+::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row xte_top:electrical: remove the row
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.001154 ns (at least 0), u_packet.u_core.offset[2]$_SDFFE_PN0P_/QN to u_feeder.skew_entry[13].u_gate.u_cell/ENA; 2 of 16360 endpoints miss, by 0.001363 ns in all
+            fail hold/func/FF: -0.017142 ns (at least 0), u_drain.u_snapshot.read_register[108]$_DFFE_PP_/QN to u_average.sector_high[44]$_DFF_P_/D; 144 of 16331 endpoints miss, by 0.7459 ns in all
+            fail hold/shift/FF: -0.017142 ns (at least 0), (the same path)
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row xte_top:levels: remove the row
+    SIGNOFF FAIL xte_top (not signed off): 25 passed; failed: electrical, levels; open: slack
+
+So the slew misses are gone, and the check of levels finds a tile run for
+the tile GDS copy; both fail only on their pending rows, which no longer
+hold. Slack still misses:
+
+- Hold at FF on 144 endpoints, -17.1 ps at worst, from the snapshot buffer's
+  read registers into the averaging unit's sector and stored registers, and
+  on the inputs of ``running[1]``. The averaging unit's capture clock runs
+  through ``clkbuf_2_2__f_core_clk``, ``delaybuf_21_core_clk`` and
+  ``clkbuf_leaf_25_core_clk``, and the wires into the last two take 42.3
+  and 24.4 ps at FF on the flow's extraction. The launch registers sit on a tree branch without such
+  wires, 116 ps earlier.
+- Setup at SS on two clock gate enables of the feeder, -1.15 ps.
+
+Own checks on the same database (``make own-checks``): flat timing of the
+tile passes, and of the top fails with the same slack (setup -1.2 ps at SS,
+hold -17.1 ps at FF on 144 endpoints) and one SRAM lead outside its window:
+``running[1]`` leads by -11.0 ps at SS and -35.2 ps at FF, against the
+round's forecast of 57.8 and 24.0 ps. The other five leads, the tiles'
+clock spread and skew and the top's offset from the tiles pass. Views
+agreement, the top's views, scan shift through every chain and the
+four-state runs pass. From ``scan_en`` at the top's port flat timing reads
+1,421.6 ps at SS and 841.7 ps at FF to the farthest scan flop, and 1,220.8
+and 794.0 ps to the farthest clock gate.
+
+The forecast of ``running[1]`` was 69 ps early at SS and 59 ps at FF. Its
+new branch (tap buffer to the SRAM's clock buffer, 35 um apart) takes 30.4
+ps of wire at SS on the route's extraction, and the hold slack of its
+address input ``addr_in[4]`` reads 64 ps lower at SS and 54 ps lower at FF
+on that extraction than on placement parasitics for every net. The route also moved wires that the round did not change: of
+the 43,914 nets that the first and second rounds' routes share, 25,403
+came out of the second with other wires (DEF of both rounds compared).
+
 Results
 -------
 
-- The top is still not signed off. Its best routed database stays R13's
-  after the first round, with the three misses that R13 records.
-- The round's edit session, with the changed nets on placement parasitics
-  and every other net on the first round's extraction, put every SRAM lead
-  inside its window with 10 ps to spare at FF, setup at +5.4 ps and hold at
-  +10.0 ps, and left no slew or capacitance violation. These are forecasts.
-- The tile's views hold the re-merged GDS, so the check of levels has a
-  tile run for the copy that the top reads. Only the top's next sign-off run
-  will show it.
-- The route's bad inputs pass: both stops of the new route session were
-  seen to fail on the tile's global route (FLW-0986 with 629 violations at
-  one pass, FLW-0949 on the net ``_00000_`` without guides).
+- The top is not signed off. Against R13 it gains electrical (no slew
+  miss) and levels, and hold still misses by 17.1 ps at FF, setup by
+  1.15 ps at SS.
+- ``running[1]`` leads outside its window at both corners.
 
 Next
 ----
 
-- Run the top's sign-off, ``make views`` and ``make own-checks`` on the
-  round's database in R13's build (build/flow_top/results/asap7/xte_top/
-  eco_repair), about an hour here. If setup still misses by about 1 ps, a
-  sizing pass on that database's own extraction is the next round.
-- The route's second pass was slower than the first round's and kept more
-  violations. Where they lie was not read.
+- A third round on this database's own extraction, with margins for the
+  route's drift and a tap move for ``running[1]`` where a forecast on the
+  extraction puts it inside its window (R15).
 
 Not checked
 -----------

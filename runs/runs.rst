@@ -253,11 +253,11 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R14
      - top
      - edb57f5 (RTL), R13's first ECO round, 0c1aeb0 and 94d32aa (second round)
-     - second ECO round: edit session on the first round's extraction (drain clock net split, taps of ``running[1]`` and the snapshot buffer moved, six capture stages, 187 hold buffers); its route ended clean after seven passes in 3 h 27 min, then final report and GDS; sign-off not run
-     - -1.9 (sign-off, R13, before the round); +5.4 (edit session, changed nets on placement parasitics); -1.15 (flow's final report)
-     - -1.36 (flow's final report)
-     - -19.2 at FF (sign-off, R13, before the round); +10.0 (edit session)
+     - second ECO round: edit session on the first round's extraction (drain clock net split, taps of ``running[1]`` and the snapshot buffer moved, six capture stages, 187 hold buffers); its route ended clean after seven passes in 3 h 27 min, then final report and GDS; sign-off FAIL (slack only; electrical and levels pass but for their stale pending rows); flat timing fails on hold, setup and the lead of ``running[1]``
+     - -1.9 (sign-off, R13, before the round); +5.4 (edit session, changed nets on placement parasitics); -1.15 (sign-off)
+     - -1.36 (sign-off)
+     - -19.2 at FF (sign-off, R13, before the round); +10.0 (edit session); -17.1 at FF on 144 endpoints (sign-off)
      -
-     - 0 (route)
+     - 0 (route, sign-off)
      -
      - r14_second_eco_round.rst

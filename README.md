@@ -37,15 +37,25 @@ top is not signed off on this RTL, and its signed-off figures remain R11's,
 on the RTL before the mend.
 
 Run R14 (runs/r14_second_eco_round.rst) is a second ECO round on R13's top
-(0c1aeb0 and 94d32aa, `make top-eco` on R13's build). Its edit session split
-the drain clock net, moved the SRAM clock branches of `running[1]` and the
-snapshot buffer to tap buffers of their own, added six capture clock stages
-and 187 hold buffers, and forecast every SRAM lead inside its window, setup
-at +5.4 ps and hold at +10.0 ps, with the changed nets on placement
-parasitics and every other net on R13's extraction. Its route ended clean
-after seven passes (3 h 27 min), and the flow's final report reads no slew
-miss and setup at -1.15 ps on two endpoints, but the top's sign-off did not
-run on it in R14, so R13's misses stand.
+(0c1aeb0 and 94d32aa, `make top-eco` on R13's build). It split the drain
+clock net, moved the SRAM clock branches of `running[1]` and the snapshot
+buffer to tap buffers of their own, added six capture clock stages and 187
+hold buffers, and its route ended clean. Its sign-off passes electrical (no
+slew miss), levels and DRC, but slack misses: hold by 17.1 ps at FF on 144
+endpoints, from the snapshot buffer into the averaging unit and into
+`running[1]`, and setup by 1.15 ps at SS on two clock gate enables. Flat
+timing reads the same slack, and `running[1]` leads by -11.0 ps at SS and
+-35.2 ps at FF, outside its window, where the round had forecast 57.8 and
+24.0 ps on placement parasitics.
+
+Run R15 (runs/r15_third_eco_round.rst) is a third ECO round on R14's top,
+which repairs on R14's own extraction with 8 ps setup and 15 ps hold margins
+(flow/xte_top/eco_hold.tcl, f2e9f0c). Its edit session read setup +8.3 ps
+and hold +15.0 ps after 2,553 new or resized cells, nearly all of them hold
+buffers, and
+found no tap move that puts the lead of `running[1]` inside its window with
+5 ps to spare. Its route was running when this was written, so R15 is not
+signed off.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
@@ -101,18 +111,17 @@ Open:
   exceeds the 600 ps that the notes gave. From the top's port it reads
   1,428.6 ps at SS and 848.1 ps at FF on R13's top after its ECO, which does
   not sign off. This is a miss. The notes give the measured delays.
-- The top on this RTL does not sign off (R13, listed in signoff/pending):
-  clock slew 410 ps on 14 loads of `clknet_1_1_0_u_drain.data_clk`, a
-  BUFx12 net of 20 loads over 218 um that the tree step built; hold -19.2 ps
-  at FF on 176 endpoints and -4.7 ps at SS on one, and setup -1.9 ps at SS,
-  because the ECO's repair timed its moved clock nets without wires; and the
-  SRAM clock of `running[1]` leads by 20.6 ps at SS (window 37.8 to 82.2
-  ps), whose new tap also clocks its input registers. Its check of levels
-  failed too, since the tile's GDS copy predates a second merge of the same
-  layout (fixed in the flow at 156ffaf, and the copy of R13's build was
-  written again in R14). The second ECO round (R14) answers the three
-  misses in its edit session, and its route ended clean with GDS, but the
-  top's sign-off has not run on it.
+- The top on this RTL does not sign off (R14, listed in signoff/pending):
+  hold misses by 17.1 ps at FF on 144 endpoints, from the snapshot
+  buffer's read registers into the averaging unit and into `running[1]`,
+  whose capture clocks run through two tree nets with long wires
+  (`delaynet_21_core_clk`, `clknet_leaf_25_core_clk`), and setup by
+  1.15 ps at SS on two clock gate enables. Flat timing also finds the SRAM
+  clock of `running[1]` late: it leads its input registers by -11.0 ps at
+  SS (window 37.8 to 82.2 ps) and -35.2 ps at FF (window 0 to 88.9 ps). The
+  third ECO round (R15) repairs the slack on R14's extraction, and leaves
+  the lead, since no tap move was forecast inside the window with 5 ps to
+  spare; its sign-off has not run.
 - A route of an ECO round takes about two hours here whatever the number of
   changed nets, since the router's first pass covers the whole die (R13:
   12,343 nets, R14: 452 nets, both about 14,000 violations after that
@@ -171,6 +180,11 @@ release 1.0 it changes the following.
   placement parasitics and every other net on the extraction. Its route
   session starts again, at most six times, where the router stops on a pin
   without an access point (DRT-1231).
+- ECO stage, third round (R15): on the second round's extraction it moves an
+  SRAM tap whose lead lies outside its window, without its delay stages or
+  onto the tree buffer's input net, where a forecast from the extraction's
+  arrivals puts the lead inside the window with 5 ps to spare, and repairs
+  with 8 ps setup and 15 ps hold margins, sizing only for setup.
 - Flat timing reports the delay from `scan_en` to the farthest scan flop and
   clock gate, which no step bounds (see Open).
 - Specification and interface: the commit and solve order, and twelve
@@ -258,11 +272,14 @@ The full build is
     make signoff
 
 which builds the tile and the top from a clean checkout to GDS, runs the
-top's ECO stage on its routed database in two rounds (`make top-eco`: the
+top's ECO stage on its routed database in three rounds (`make top-eco`: the
 first, flow/xte_top/eco.tcl, with capture clock stages on the leaves of the
 last setup misses and the SRAM clock leads corrected both ways; the second,
 flow/xte_top/eco_repair.tcl, which splits slow clock nets, taps late SRAM
-clocks from their own buffer and repairs on the first round's extraction,
+clocks from their own buffer and repairs on the first round's extraction;
+the third, flow/xte_top/eco_hold.tcl, which repairs on the second round's
+extraction with margins for the route's drift and moves an SRAM tap where
+its forecast lead falls inside the window,
 and whose database is the one signed off), `make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
