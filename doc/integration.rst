@@ -202,13 +202,13 @@ the port at time 0 and the 5% late derate):
      - 182.4 ps
      - signed-off tile of R13
    * - the farthest scan flop, from the top's ``scan_en`` port
-     - 1,428.6 ps
-     - 848.1 ps
-     - routed top of R13 after its ECO stage, which does not sign off
+     - 1,421.6 ps
+     - 841.7 ps
+     - routed top of R14 after its second ECO round, which does not sign off
    * - the farthest clock gate, from the top's ``scan_en`` port
-     - 1,226.2 ps
-     - 798.0 ps
-     - routed top of R13 after its ECO stage, which does not sign off
+     - 1,220.8 ps
+     - 794.0 ps
+     - routed top of R14 after its second ECO round, which does not sign off
 
 From the top's port, the farthest scan flop is ``pair_sum[0]`` of lag 0 in
 ``u_tile_6``, and the farthest clock gate is ``u_average.u_stored_gate``. All

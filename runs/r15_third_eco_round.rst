@@ -75,8 +75,77 @@ hold buffers (area +0.3%), and 5,175 changed nets lost their wires.
 Route
 -----
 
-The route of the changed nets started at 13:10 at 12 threads. It was
-running when this record was written.
+The route of the changed nets started at 13:10 at 12 threads. Its first
+pass ended with 7,506 violations after 40 minutes (R14: 14,472 after 41),
+and its second with 1,763 after 37 more (R14: 2,153). In its third pass, at
+15:14, the router stopped on a pin without an access point, and the route
+session started it again:
+
+::
+
+    [ERROR DRT-1231] Pin u_packet.u_core.bank_write_word\[29\]$_DFF_P_/D does not have access point
+    [INFO FLW-0924] Attempt 1 stopped on u_packet.u_core.bank_write_word\[29\]$_DFF_P_/D: net _00932_ is routed again.
+
+The second start began again with a pass over the whole die (16,641
+violations after 29 minutes), and its next passes left 3,839, 3,196, 1,764
+and 1,727. From then on each pass took no time and left the same 1,727
+violations, up to the router's last pass at 16:32, and the route session
+stopped as it must:
+
+::
+
+    [ERROR FLW-0986] The ECO route ends with 1727 violations: 1128 Metal Spacing, 348 Short, 190 Lef58EolKeepOut, 37 Lef58SpacingEndOfLine, 17 Lef58CutSpacingTable, 7 Cut...
+
+So ``make`` stopped before the final report and the GDS merge, and R15 has
+no routed database to sign off. The first start had also reached 1,727
+violations in its third pass before it stopped.
+
+.. list-table:: The 1,727 violations left, by the nets that they name (5_eco_drc.rpt)
+   :header-rows: 1
+
+   * - nets
+     - violations
+   * - a clock net and VDD or VSS
+     - 795
+   * - clock nets, with another net or a cell
+     - 353
+   * - signal nets only
+     - 519
+   * - a signal net and VDD or VSS
+     - 60
+
+By type, 639 are metal spacing on M2, 433 metal spacing on M1, 313 shorts
+on M2 and 117 end-of-line keep-outs on M2. The lower left corners of 1,134
+of them lie more than 0.1 um from every hold buffer of the round. Where we looked, at three of
+them, every cell stands where it stood in R14's routed database, and the
+clock nets named are clock tree nets with a non-default rule
+(``clknet_0_u_feeder.skew_entry[19].entry_clk``, CTS_NDR_88) that R14's
+route had also routed again and left clean. Why the router stopped working
+on them was not found.
+
+Results
+-------
+
+- R15 ends without a routed database: its route left 1,727 violations, and
+  the top is not signed off. R14's database, which misses hold by 17.1 ps
+  at FF and setup by 1.15 ps, stays the top's best routed one.
+- The edit session read R14's database as sign-off does (setup -1.15 ps,
+  hold -17.14 ps), and its repair forecast +8.29 ps and +15.00 ps.
+- The lead of ``running[1]`` has no tap move inside its window with 5 ps to
+  spare at both corners.
+
+Next
+----
+
+- Start the route of the same edit again, at the same thread count, and see
+  whether it stalls without the stop of its first start. If it stalls
+  again, read the violations on one of the clock nets with the router's
+  debug output before any further edit.
+- Fewer hold buffers: the 15 ps margin put 2,126 endpoints under repair,
+  where 144 miss. A margin for the capture clocks of the averaging unit
+  alone, whose tree nets the route moves, would change far fewer nets.
+- For ``running[1]``: forecast a tap one level further up the tree with
+  delay stages, and a delay stage on the clock of its input registers.
 
 Not checked
 -----------

@@ -261,3 +261,14 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (route, sign-off)
      -
      - r14_second_eco_round.rst
+   * - R15
+     - top
+     - edb57f5 (RTL), R14's two ECO rounds, f2e9f0c (third round)
+     - third ECO round: edit session on R14's extraction (no tap move, 11 cells resized, 12 slew buffers, hold buffers for 2,126 endpoints under 15 ps); route stopped once on DRT-1231 in its third pass, started again and stalled at 1,727 violations; no final report, GDS or sign-off
+     - -1.15 (sign-off, R14, before the round); +8.29 (edit session)
+     - 0 (edit session)
+     - -17.1 at FF (sign-off, R14, before the round); +15.00 (edit session)
+     -
+     - 1,727 (route)
+     -
+     - r15_third_eco_round.rst

@@ -40,22 +40,24 @@ Run R14 (runs/r14_second_eco_round.rst) is a second ECO round on R13's top
 (0c1aeb0 and 94d32aa, `make top-eco` on R13's build). It split the drain
 clock net, moved the SRAM clock branches of `running[1]` and the snapshot
 buffer to tap buffers of their own, added six capture clock stages and 187
-hold buffers, and its route ended clean. Its sign-off passes electrical (no
-slew miss), levels and DRC, but slack misses: hold by 17.1 ps at FF on 144
+hold buffers, and its route ended clean. Its sign-off finds no miss in
+electrical (no slew miss) or levels, which failed only on their pending
+rows, since removed, and passes DRC, but slack misses: hold by 17.1 ps at FF on 144
 endpoints, from the snapshot buffer into the averaging unit and into
 `running[1]`, and setup by 1.15 ps at SS on two clock gate enables. Flat
 timing reads the same slack, and `running[1]` leads by -11.0 ps at SS and
 -35.2 ps at FF, outside its window, where the round had forecast 57.8 and
 24.0 ps on placement parasitics.
 
-Run R15 (runs/r15_third_eco_round.rst) is a third ECO round on R14's top,
-which repairs on R14's own extraction with 8 ps setup and 15 ps hold margins
-(flow/xte_top/eco_hold.tcl, f2e9f0c). Its edit session read setup +8.3 ps
-and hold +15.0 ps after 2,553 new or resized cells, nearly all of them hold
-buffers, and
-found no tap move that puts the lead of `running[1]` inside its window with
-5 ps to spare. Its route was running when this was written, so R15 is not
-signed off.
+Run R15 (runs/r15_third_eco_round.rst) is a third ECO round on R14's top
+(flow/xte_top/eco_hold.tcl, f2e9f0c). Its edit session read R14's database
+as sign-off does and repaired on R14's own extraction with 8 ps setup and
+15 ps hold margins, to a forecast of +8.29 and +15.00 ps. It found no tap
+move that puts the lead of `running[1]` inside its window with 5 ps to
+spare. Its route stopped once on a pin without an access point (DRT-1231),
+started again, and stalled at 1,727 violations, 795 of them between clock
+tree nets and the supply rails on M1 and M2. So R15 has no routed database,
+and the top on this RTL is not signed off.
 
 The databases of R11, signed off at both levels for release 1.0, hold the
 RTL before the solver's mend. They stay the release 1.0 build and are not
@@ -88,7 +90,9 @@ Closed:
   views agreement (1), the tile's view writer (1), the top's views (1), the
   ECO route's stops (2, for each of the two route sessions), scan shift (12)
   and four-state (3). They were run on R11's and R12's builds, and all of
-  them on R13 (the top's flat timing fails there, see Open). The two cases
+  them on R13 and on R14 (the top's flat timing fails on both, see Open;
+  on R14 the views agreement, the top's views, scan shift and the
+  four-state runs pass). The two cases
   of the second round's route session ran in R14, and both failed as they
   must. The route session's new stops when a retry fails (FLW-0925 to
   FLW-0927) have no bad input.
@@ -109,8 +113,8 @@ Open:
   instead. On R13's signed-off tile alone it reads 1,091.7 ps at SS and
   623.6 ps at FF from the tile's pin to its farthest scan flop, which already
   exceeds the 600 ps that the notes gave. From the top's port it reads
-  1,428.6 ps at SS and 848.1 ps at FF on R13's top after its ECO, which does
-  not sign off. This is a miss. The notes give the measured delays.
+  1,421.6 ps at SS and 841.7 ps at FF on R14's top after its second ECO
+  round, which does not sign off. This is a miss. The notes give the measured delays.
 - The top on this RTL does not sign off (R14, listed in signoff/pending):
   hold misses by 17.1 ps at FF on 144 endpoints, from the snapshot
   buffer's read registers into the averaging unit and into `running[1]`,
@@ -119,9 +123,12 @@ Open:
   1.15 ps at SS on two clock gate enables. Flat timing also finds the SRAM
   clock of `running[1]` late: it leads its input registers by -11.0 ps at
   SS (window 37.8 to 82.2 ps) and -35.2 ps at FF (window 0 to 88.9 ps). The
-  third ECO round (R15) repairs the slack on R14's extraction, and leaves
-  the lead, since no tap move was forecast inside the window with 5 ps to
-  spare; its sign-off has not run.
+  third ECO round (R15) repaired the slack on R14's extraction and left the
+  lead, since no tap move was forecast inside the window with 5 ps to
+  spare, and its route stalled at 1,727 violations, so it has no database.
+- The route of an ECO round on the top stalled once (R15): after a stop on a
+  pin without an access point and a second start, each pass of the router
+  took no time and left the same 1,727 violations. Why was not found.
 - A route of an ECO round takes about two hours here whatever the number of
   changed nets, since the router's first pass covers the whole die (R13:
   12,343 nets, R14: 452 nets, both about 14,000 violations after that
@@ -238,7 +245,7 @@ hold.
 | clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 2.0 ps before (SS) and 16.7 ps after (FF) the tiles' flops; SRAM clocks 46.0 to 69.4 ps early at SS (window 37.8 to 82.2); register clock spread 166.8 ps at SS | R11 |
 | views against flat timing | within 15 ps hold, 22.2 ps setup | R11: hold +35.2 ps at SS, +21.5 ps at FF, setup +64.0 ps at SS (**missed**); R13, the top built on the flow's writer: hold +3.4 ps at SS, +1.5 ps at FF, setup +5.9 ps at SS | R11, R13 (top not signed off) |
 | top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most | R13 sign-off outputs (top not signed off) |
-| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,428.6 ps at SS, 848.1 ps at FF (**missed**) | R13 tile (signed off) and R13 top after its ECO (not signed off), flat timing |
+| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,421.6 ps at SS, 841.7 ps at FF (**missed**) | R13 tile (signed off) and R14 top after its second ECO round (not signed off), flat timing |
 | routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R11 floorplan checks |
 | slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R11 |
 | coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
