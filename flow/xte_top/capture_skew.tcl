@@ -1,7 +1,8 @@
 # CAPTURE CLOCK STAGES
-# The setup misses that repair leaves after the route sit on registers that
-# capture long averaging and divider paths while their own outputs keep slack
-# (R13). Such a register's leaf buffer gets delay stages ahead of its input,
+# The setup misses that repair leaves, after the tree and after the route,
+# sit on registers that capture long averaging and divider paths while their
+# own outputs keep slack (R13). Such a register's leaf buffer gets delay
+# stages ahead of its input,
 # as many as the worst miss on the leaf needs and the worst path launched from
 # the leaf's registers allows, at 20 ps a stage. Hold into those registers is
 # repaired afterwards like any other.
@@ -45,7 +46,7 @@ proc clock_subtree_registers {net} {
 
 set ::capture_pads 0
 
-proc capture_skew_stages {block pad_master stage_ps margin_ps} {
+proc capture_skew_stages {block pad_master stage_ps margin_ps {prefix capture_clock_eco_pad}} {
   set misses {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
@@ -118,8 +119,8 @@ proc capture_skew_stages {block pad_master stage_ps margin_ps} {
     for {set stage 0} {$stage < $stages} {incr stage} {
       set feed [$input getNet]
       incr count
-      set pad [odb::dbInst_create $block $pad_master "capture_clock_eco_pad_[incr ::capture_pads]"]
-      set padded [odb::dbNet_create $block "capture_clock_eco_pad_$::capture_pads"]
+      set pad [odb::dbInst_create $block $pad_master "${prefix}_[incr ::capture_pads]"]
+      set padded [odb::dbNet_create $block "${prefix}_$::capture_pads"]
       $padded setSigType CLOCK
       $input disconnect
       $input connect $padded

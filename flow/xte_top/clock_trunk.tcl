@@ -482,12 +482,15 @@ while {[llength $nets]} {
 # The tap whose arrival plus the buffer's delay comes nearest the target.
 # Taps come in steps of a tree level, so the latest tap that still arrives
 # before the target is taken, and pad stages make up the rest. Such a tap is
-# sought within the reach limit and then within twice that. Only where none
-# is early enough does the nearest one within reach serve.
+# sought within the reach limit, then within twice that, and then anywhere
+# on the tree. Only where none is early enough does the nearest one within
+# reach serve. On R13 the tree step found no early tap within twice the
+# reach for three SRAMs, took a late one, and they led their registers by
+# 0.9 to 14.4 ps against the 60 ps aimed at.
 proc nearest_tap {taps x y target buffer_delay} {
   global reach_limit
   set fallback ""
-  foreach reach [list $reach_limit [expr {2 * $reach_limit}]] {
+  foreach reach [list $reach_limit [expr {2 * $reach_limit}] 1e12] {
     set best ""
     foreach tap $taps {
       lassign $tap net tap_x tap_y arrival
@@ -496,10 +499,10 @@ proc nearest_tap {taps x y target buffer_delay} {
       }
       set miss [expr {$target - $arrival - $buffer_delay}]
       if {$miss >= -5.0 && ($best eq "" || $miss < [lindex $best 0])} {
-        set best [list $miss $net $arrival]
+        set best [list $miss $net $arrival $tap_x $tap_y]
       }
       if {$reach == $reach_limit && ($fallback eq "" || abs($miss) < [lindex $fallback 0])} {
-        set fallback [list [expr {abs($miss)}] $net $arrival]
+        set fallback [list [expr {abs($miss)}] $net $arrival $tap_x $tap_y]
       }
     }
     if {$best ne ""} {
@@ -507,6 +510,43 @@ proc nearest_tap {taps x y target buffer_delay} {
     }
   }
   return $fallback
+}
+
+# An SRAM's clock buffer hangs on its tap net directly where the tap lies
+# within the reach limit. A farther tap gets a BUFx12f tap buffer of the
+# SRAM's own beside the tap's driver, which drives the long wire, so that the
+# wire loads no tree net that clocks registers. On R13 the first ECO round
+# hung such wires on tree nets, and the registers behind them came late
+# enough to miss hold (R14).
+set sram_tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+proc hang_sram_buffer {buffer index best pin_x pin_y} {
+  global reach_limit sram_tap_master
+  lassign $best miss net arrival tap_x tap_y
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  if {$old ne "NULL"} {
+    $input disconnect
+    set tap_buffer [$block findInst "sram_clock_tap_$index"]
+    if {$tap_buffer ne "NULL"} {
+      odb::dbInst_destroy $tap_buffer
+      odb::dbNet_destroy $old
+    }
+  }
+  if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) <= $reach_limit} {
+    $input connect $net
+    return
+  }
+  set tap_buffer [odb::dbInst_create $block $sram_tap_master "sram_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+  $tap_net setSigType CLOCK
+  [$tap_buffer findITerm A] connect $net
+  [$tap_buffer findITerm Y] connect $tap_net
+  $input connect $tap_net
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
+  utl::info FLW 1007 [format "%s hangs on %s, %.1f um away, through a tap buffer." \
+    [$buffer getName] [$net getName] [ord::dbu_to_microns [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]]
 }
 
 # Each buffer's delay is first taken as 30 ps, and the tap is chosen again
@@ -545,20 +585,19 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 991 "No clock tree net within reach of $name."
   }
-  [$buffer findITerm A] connect [lindex $best 1]
-  lappend srams [list $name $pin $buffer $pin_x $pin_y $target [lindex $best 2]]
+  hang_sram_buffer $buffer $sram_index $best $pin_x $pin_y
+  lappend srams [list $name $pin $buffer $pin_x $pin_y $target [lindex $best 2] [lindex $best 1] $sram_index]
   incr sram_index
 }
 
 estimate_parasitics -placement
 set moved 0
 foreach sram $srams {
-  lassign $sram name pin buffer pin_x pin_y target tap_arrival
+  lassign $sram name pin buffer pin_x pin_y target tap_arrival tap_net index
   set buffer_delay [expr {[mean_arrival [list [pin_of $pin]]] - $tap_arrival}]
   set best [nearest_tap $taps $pin_x $pin_y $target $buffer_delay]
-  if {[lindex $best 1] ne [[$buffer findITerm A] getNet]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $best 1]
+  if {[lindex $best 1] ne $tap_net} {
+    hang_sram_buffer $buffer $index $best $pin_x $pin_y
     incr moved
   }
 }

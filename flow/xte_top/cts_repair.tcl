@@ -1,3 +1,11 @@
+# SLOW CLOCK NETS
+# Split ahead of the trunk step, which balances the registers that the splits
+# delay.
+source [file join [file dirname [info script]] clock_split.tcl]
+report_long_clock_nets 10
+split_slow_clock_nets 160.0 150.0
+report_long_clock_nets 10
+
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # REPAIR AFTER THE TREE
@@ -29,6 +37,28 @@ repair_design_helper
 # Setup repair stops after a bounded number of passes, because paths that the
 # logic itself leaves short would otherwise keep it going without gain.
 repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
+
+# CAPTURE CLOCK STAGES
+# The misses that setup repair leaves sit on registers that capture long
+# averaging and divider paths from a clock that arrives earlier than the
+# launch clock, while their own outputs keep slack (R13: -37.8 ps after this
+# repair, and -33.3 ps after the route). Their leaf buffers get delay stages
+# here, before the route, with the flow's setup margin. On R13's global-route
+# database, on placement parasitics, two rounds took setup from -35.0 to
+# +0.1 ps. Each round is followed by setup repair, and hold repair follows
+# them all, since the stages take hold from the paths into those registers.
+source [file join [file dirname [info script]] capture_skew.tcl]
+set capture_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach round {1 2} {
+  set added [capture_skew_stages [ord::get_db_block] $capture_master 20.0 $::env(SETUP_SLACK_MARGIN) capture_clock_pad]
+  utl::info FLW 1006 "Capture clock round $round after the tree: $added stages."
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
+}
 repair_timing_helper -hold
 
 # Hold repair stacks its buffers at the SRAM and tile pins, and some then lie
@@ -40,6 +70,7 @@ check_placement -verbose
 source [file join [file dirname [info script]] leaf_buffers.tcl]
 report_leaf_buffers 10.0
 estimate_parasitics -placement
+report_long_clock_nets 10
 
 report_worst_slack -max
 report_worst_slack -min

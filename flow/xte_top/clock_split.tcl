@@ -1,0 +1,148 @@
+# SLOW CLOCK NETS AFTER THE TREE
+# The tree builder balances gated branches coarsely and can leave one buffer
+# driving loads far apart. On R13 such a drain clock net, 20 loads over
+# 218 um, read 410 ps of slew at its far loads after the route (limit
+# 320 ps), and the second ECO round split it into groups of seven, which read
+# 72.5 ps on placement parasitics. Here the same split runs on the tree
+# itself, before the trunk step balances the registers, so that the route
+# and every repair see the split tree.
+#
+# A clock net driven by a buffer is split where its slowest load reads over
+# the given transition at SS on placement parasitics, or where its loads lie
+# over the given span apart (half perimeter of their box), and it has more
+# than seven loads: by x into groups of at most seven, each behind a buffer
+# like the driver at the group's center.
+proc split_slow_clock_nets {slew_limit span_limit_um} {
+  set block [ord::get_db_block]
+  set span_limit [ord::microns_to_dbu $span_limit_um]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    set x_min 1e12
+    set x_max -1e12
+    set y_min 1e12
+    set y_max -1e12
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [[$iterm getInst] getLocation] x y
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    if {!$loads} {
+      continue
+    }
+    set span [expr {($x_max - $x_min) + ($y_max - $y_min)}]
+    if {$worst > $slew_limit || $span > $span_limit} {
+      lappend slow_nets [list $net $worst [ord::dbu_to_microns $span]]
+    }
+  }
+
+  set splits 0
+  foreach entry $slow_nets {
+    lassign $entry net worst span
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set count [llength $loads]
+    set groups [expr {($count + 6) / 7}]
+    if {$groups < 2} {
+      utl::warn FLW 1003 [format "%s: %d loads over %.1f um, %.1f ps at the slowest, too few loads to split." \
+        [$net getName] $count $span $worst]
+      continue
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign [[[lindex $member 1] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block [$driver getMaster] "clock_tree_split_[incr splits]"]
+      set split_net [odb::dbNet_create $block "clock_tree_split_$splits"]
+      $split_net setSigType CLOCK
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split_net
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+    utl::info FLW 1004 [format "%s: %d loads over %.1f um, %.1f ps at the slowest, split into %d groups." \
+      [$net getName] $count $span $worst $groups]
+  }
+  estimate_parasitics -placement
+  return $splits
+}
+
+# The clock nets whose loads span the most, and their slowest load at SS, as
+# a record of what the tree and its edits leave for the route.
+proc report_long_clock_nets {count} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set points {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      } else {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {[llength $points] < 2} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lappend nets [list [$net getName] $driver [expr {[llength $points] - 1}] [ord::dbu_to_microns $span] $worst]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 3 $nets] 0 [expr {$count - 1}]] {
+    lassign $entry name driver loads span worst
+    utl::info FLW 1005 [format "Clock net %s from %s: %d loads over %.1f um, %.1f ps at the slowest load." $name $driver $loads $span $worst]
+  }
+}
