@@ -11,7 +11,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set sram_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set trunk_index 0
 
 set_propagated_clock [all_clocks]
@@ -450,6 +449,12 @@ utl::info FLW 995 [format "%d delay stages on the %s side: tile pins at %.1f ps,
 # registers that drive the SRAM's inputs. The inputs then gain hold margin
 # from the early clock, and the read has time to spare.
 set sram_lead 60.0
+
+# The clock buffer beside an SRAM is a BUFx12f. A tap lies up to 130 um from
+# the pin, and behind such a wire a BUFx4f took 61 to 63 ps at SS, so that
+# four of six SRAMs led their registers by 32 to 46 ps only (this stage on
+# R16's first tree). On R13's extraction a BUFx12f there took 43 to 45 ps.
+set sram_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set reach_limit [ord::microns_to_dbu 150.0]
 
 # Candidate taps are the buffer outputs of the ungated register tree, found
