@@ -5,7 +5,7 @@
 # ahead of the register tree sets the registers' mean arrival to that of the
 # tiles' own flops, which see the clock well after the tile pin. Lengths are
 # in database units and times in ps at the slow corner.
-global tile_clock_pins sram_clock_pins trunk_index trunk_master max_segment trunk_y reach_limit
+global tile_clock_pins sram_clock_pins trunk_index trunk_master max_segment trunk_y reach_limit sram_tap_master sram_wire_limit
 global delay_master root root_net register_head trunk_head late_side delay_x delay_y delay_line
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -517,15 +517,18 @@ proc nearest_tap {taps x y target buffer_delay} {
   return $fallback
 }
 
-# An SRAM's clock buffer hangs on its tap net directly where the tap lies
-# within the reach limit. A farther tap gets a BUFx12f tap buffer of the
-# SRAM's own beside the tap's driver, which drives the long wire, so that the
-# wire loads no tree net that clocks registers. On R13 the first ECO round
-# hung such wires on tree nets, and the registers behind them came late
-# enough to miss hold (R14).
+# An SRAM's clock buffer hangs on its tap net directly only where the tap
+# lies within 20 um. A farther tap gets a BUFx12f tap buffer of the SRAM's
+# own beside the tap's driver, which drives the long wire, so that the wire
+# loads no tree net that clocks registers. On R13 the first ECO round hung
+# such wires on tree nets, and the registers behind them came late enough to
+# miss hold (R14). On R16's second tree, with three SRAM wires of up to
+# 130 um on one delay net, the divider's remainder missed setup by 106 ps at
+# global route, against 50 ps on the first tree.
 set sram_tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set sram_wire_limit [ord::microns_to_dbu 20.0]
 proc hang_sram_buffer {buffer index best pin_x pin_y} {
-  global reach_limit sram_tap_master
+  global sram_wire_limit sram_tap_master
   lassign $best miss net arrival tap_x tap_y
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
@@ -538,7 +541,7 @@ proc hang_sram_buffer {buffer index best pin_x pin_y} {
       odb::dbNet_destroy $old
     }
   }
-  if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) <= $reach_limit} {
+  if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) <= $sram_wire_limit} {
     $input connect $net
     return
   }
@@ -591,7 +594,7 @@ foreach entry $sram_clock_pins {
     utl::error FLW 991 "No clock tree net within reach of $name."
   }
   hang_sram_buffer $buffer $sram_index $best $pin_x $pin_y
-  lappend srams [list $name $pin $buffer $pin_x $pin_y $target [lindex $best 2] [lindex $best 1] $sram_index]
+  lappend srams [list $name $pin $buffer $pin_x $pin_y $target [lindex $best 2] [lindex $best 1] $sram_index $drivers]
   incr sram_index
 }
 
@@ -607,6 +610,56 @@ foreach sram $srams {
   }
 }
 estimate_parasitics -placement
+
+# A tap's arrival is taken before any SRAM buffer loads its net, and up to
+# three SRAMs can share one tap, so an SRAM can come out later than its
+# target (R16's second tree: four of six led by 19 to 28 ps). Such an SRAM
+# climbs to the net ahead of its tap's driver, a tree level earlier, until it
+# arrives no more than 5 ps after its target. The pads below then delay it to
+# the target.
+set tap_places {}
+foreach tap $taps {
+  lassign $tap net tap_x tap_y
+  dict set tap_places [$net getName] [list $tap_x $tap_y]
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  set climbed 0
+  foreach sram $srams {
+    lassign $sram name pin buffer pin_x pin_y target tap_arrival tap_net index drivers
+    set target [expr {[mean_arrival $drivers] - $sram_lead}]
+    set arrival [mean_arrival [list [pin_of $pin]]]
+    if {$arrival <= $target + 5.0} {
+      continue
+    }
+    set tap_buffer [$block findInst "sram_clock_tap_$index"]
+    set head_input [expr {$tap_buffer ne "NULL" ? [$tap_buffer findITerm A] : [$buffer findITerm A]}]
+
+    # Pad stages of the register tree are passed over on the way up.
+    set upper [$head_input getNet]
+    for {set level 0} {$level < 8} {incr level} {
+      set driver ""
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set upper [expr {$driver ne "" && [$driver findITerm A] ne "NULL" ? [[$driver findITerm A] getNet] : "NULL"}]
+      if {$upper eq "NULL" || [dict exists $tap_places [$upper getName]]} {
+        break
+      }
+    }
+    if {$upper eq "NULL" || ![dict exists $tap_places [$upper getName]]} {
+      utl::warn FLW 1008 [format "%s arrives %.1f ps after its target, and its tap has no earlier tap above it." $name [expr {$arrival - $target}]]
+      continue
+    }
+    hang_sram_buffer $buffer $index [list 0.0 $upper 0.0 {*}[dict get $tap_places [$upper getName]]] $pin_x $pin_y
+    incr climbed
+  }
+  if {!$climbed} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # SRAM CLOCK PADS
 # Each pad stage is first taken as 20 ps, and one stage more or fewer then
@@ -634,38 +687,49 @@ proc remove_sram_pad {buffer} {
 }
 set padded {}
 foreach sram $srams {
-  lassign $sram name pin buffer pin_x pin_y target
+  lassign $sram name pin buffer pin_x pin_y target tap_arrival tap_net index drivers
+  set target [expr {[mean_arrival $drivers] - $sram_lead}]
   set arrival [mean_arrival [list [pin_of $pin]]]
   set count [expr {max(0, int(round(($target - $arrival) / 20.0)))}]
   for {set stage 0} {$stage < $count} {incr stage} {
     add_sram_pad $buffer
   }
-  lappend padded [list $buffer $pin $target $arrival $count]
+  lappend padded [list $buffer $pin $drivers $arrival $count]
+}
+
+# A pad ahead of the BUFx12f takes more than 20 ps, and one correction left
+# two SRAMs 35 ps late (R16's third tree), so the count is corrected a stage
+# at a time, measured each time.
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set changed 0
+  set corrected {}
+  foreach entry $padded {
+    lassign $entry buffer pin drivers before count
+    set target [expr {[mean_arrival $drivers] - $sram_lead}]
+    set arrival [mean_arrival [list [pin_of $pin]]]
+    set stage_delay [expr {$count ? max(5.0, ($arrival - $before) / $count) : 20.0}]
+    if {$target - $arrival > $stage_delay / 2} {
+      add_sram_pad $buffer
+      incr count
+      incr changed
+    } elseif {$count && $arrival - $target > $stage_delay / 2} {
+      remove_sram_pad $buffer
+      incr count -1
+      incr changed
+    }
+    lappend corrected [list $buffer $pin $drivers $before $count]
+  }
+  set padded $corrected
+  if {!$changed} {
+    break
+  }
 }
 estimate_parasitics -placement
-set changed 0
-foreach entry $padded {
-  lassign $entry buffer pin target before count
-  if {!$count} {
-    continue
-  }
-  set arrival [mean_arrival [list [pin_of $pin]]]
-  set stage_delay [expr {($arrival - $before) / $count}]
-  if {$target - $arrival > $stage_delay / 2} {
-    add_sram_pad $buffer
-    incr changed
-  } elseif {$arrival - $target > $stage_delay / 2} {
-    remove_sram_pad $buffer
-    incr changed
-  }
-}
-if {$changed} {
-  estimate_parasitics -placement
-}
 foreach sram $srams {
-  lassign $sram name pin buffer pin_x pin_y target
+  lassign $sram name pin buffer pin_x pin_y target tap_arrival tap_net index drivers
   utl::info FLW 992 [format "%s clocked at %.1f ps from %s, its input registers at %.1f ps." \
-    $name [mean_arrival [list [pin_of $pin]]] [[[$buffer findITerm A] getNet] getName] [expr {$target + $sram_lead}]]
+    $name [mean_arrival [list [pin_of $pin]]] [[[$buffer findITerm A] getNet] getName] [mean_arrival $drivers]]
 }
 
 detailed_placement

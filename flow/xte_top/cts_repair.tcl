@@ -1,9 +1,9 @@
-# SLOW CLOCK NETS
-# Split ahead of the trunk step, which balances the registers that the splits
-# delay.
-source [file join [file dirname [info script]] clock_split.tcl]
-report_long_clock_nets 10
-split_slow_clock_nets 160.0 150.0
+# LONG CLOCK NETS
+# Splitting them here by groups of loads broke the tree builder's balance: a
+# split of the divider's operand clock put its registers 151 ps later on
+# global routes, and the remainder missed setup by 159 ps (R16's fourth
+# tree). They are reported only.
+source [file join [file dirname [info script]] clock_nets.tcl]
 report_long_clock_nets 10
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
@@ -43,19 +43,37 @@ repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
 # averaging and divider paths from a clock that arrives earlier than the
 # launch clock, while their own outputs keep slack (R13: -37.8 ps after this
 # repair, and -33.3 ps after the route). Their leaf buffers get delay stages
-# here, before the route, with the flow's setup margin. On R13's global-route
-# database, on placement parasitics, two rounds took setup from -35.0 to
-# +0.1 ps. Each round is followed by setup repair, and hold repair follows
-# them all, since the stages take hold from the paths into those registers.
+# here, before the route, with the flow's setup margin. Each round is
+# followed by setup repair, and hold repair follows them all, since the
+# stages take hold from the paths into those registers.
+#
+# The stages are chosen on global routes. On placement parasitics the stages
+# and repair left -5.9 ps, and the same database read -49.6 ps at global
+# route (R16's first tree), the divider's remainder worst.
 source [file join [file dirname [info script]] capture_skew.tcl]
+# The stage's environment drops the routing layers, which the platform's
+# router settings read, so the flow's layers are given again here.
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_setup.tcl]
+detailed_placement -max_displacement {1000 200}
+global_route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
 set capture_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach round {1 2} {
+  global_route -start_incremental
   set added [capture_skew_stages [ord::get_db_block] $capture_master 20.0 $::env(SETUP_SLACK_MARGIN) capture_clock_pad]
   utl::info FLW 1006 "Capture clock round $round after the tree: $added stages."
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental
   if {!$added} {
     break
   }
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   report_worst_slack -max
   repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
 }
