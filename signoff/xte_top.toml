@@ -4,9 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/xte_top/base/1_2_yosys.v"
-# The routed top after its last ECO round (make top-eco)
-odb = "build/flow_top/results/asap7/xte_top/eco_hold/6_final.odb"
-gds = "build/flow_top/results/asap7/xte_top/eco_hold/6_final.gds"
+odb = "build/flow_top/results/asap7/xte_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/xte_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

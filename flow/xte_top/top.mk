@@ -17,7 +17,7 @@ TOP_MAKE = cd $(XTE_ROOT) && env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-direc
 TILE_VIEWS = $(XTE_ROOT)/build/flow_tile/views
 TILE_VIEW_FILES = $(TILE_VIEWS)/xte_tile.lef $(addprefix $(TILE_VIEWS)/xte_tile_,slow.lib fast.lib typical.lib)
 
-.PHONY: tile-abstract top-synth top-place top-cts top-route top-final top-views top-eco
+.PHONY: tile-abstract top-synth top-place top-cts top-route top-final top-views
 
 tile-abstract:
 	@for view in $(TILE_VIEW_FILES); do test -f $$view || { echo "missing tile view $$view: run make tile-views"; exit 1; }; done
@@ -88,12 +88,10 @@ top-final: top-route
 	$(PYTHON_EXE) $(XTE_ROOT)/flow/xte_top/layout_picture.py $(TOP_WORK)/xte_top_routed.boxes $(TOP_WORK)/xte_top_routed.png
 
 # TOP VIEWS
-# Written from the database that sign-off reads, one session a corner and one
-# a mode. That is the ECO's final database where the ECO stage has run, and
-# the route's own otherwise. An ECO database older than the route belongs to
-# an earlier one and stops the target.
+# Written from the routed database that sign-off reads, one session a corner
+# and one a mode.
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_SOURCE = $(if $(wildcard $(TOP_ECO_HOLD)/6_final.odb),$(TOP_ECO_HOLD),$(TOP_RESULTS))
+TOP_VIEW_SOURCE = $(TOP_RESULTS)
 
 # A session that stops part way can leave some of its views written, so the
 # folder is cleared first and each view is looked for at the end. Each corner
@@ -103,8 +101,6 @@ TOP_VIEW_NAMES = xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_sh
 	$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_shift_$(corner).lib xte_top_$(corner).spef)
 
 top-views: top-final
-	test ! -f $(TOP_ECO_HOLD)/6_final.odb || test $(TOP_ECO_HOLD)/6_final.odb -nt $(TOP_RESULTS)/6_final.odb || \
-		{ echo "$(TOP_ECO_HOLD)/6_final.odb is older than the route: run make top-eco"; exit 1; }
 	@echo "top views from $(TOP_VIEW_SOURCE)/6_final.odb"
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
@@ -120,63 +116,3 @@ top-views: top-final
 	cp $(TOP_VIEW_SOURCE)/6_final.gds $(TOP_VIEWS)/xte_top.gds
 	for view in $(TOP_VIEW_NAMES); do \
 		test -s $(TOP_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
-
-# ECO ON THE ROUTED TOP
-# Three rounds, each a flow variant of its own that starts from the database
-# of the one before and reads its extraction. The first repairs and sets the
-# SRAM clocks. The second splits slow clock nets, taps SRAMs whose lead the
-# first missed, and repairs with the changed nets on placement parasitics
-# and the rest on the first round's extraction. The third moves an SRAM tap
-# whose lead is outside its window where a forecast puts it inside, and
-# repairs on the second round's extraction. Each edit session writes
-# 5_eco_placed.odb, and the detailed route runs in a session of its own that
-# fails on any violation left. The flow's final report and GDS merge then
-# run on it. The third round's database is the top's signed-off one.
-TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco
-TOP_ECO_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco.tcl $(XTE_ROOT)/flow/xte_top/leaf_buffers.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_route.tcl
-TOP_ECO_REPAIR = $(TOP_WORK)/results/asap7/xte_top/eco_repair
-TOP_ECO_ROUND_SCRIPTS = $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_clock.tcl $(XTE_ROOT)/flow/xte_top/capture_skew.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
-
-TOP_ECO_HOLD = $(TOP_WORK)/results/asap7/xte_top/eco_hold
-
-top-eco: top-final
-	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO_HOLD)/6_final.gds
-
-$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
-	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco $(TOP_WORK)/reports/asap7/xte_top/eco
-	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_start.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route
-	test -f $(TOP_ECO)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	test -f $(TOP_ECO)/6_final.odb
-	test -f $@
-
-$(TOP_ECO_REPAIR)/6_final.gds: $(TOP_ECO)/6_final.gds $(XTE_ROOT)/flow/xte_top/eco_repair.tcl $(TOP_ECO_ROUND_SCRIPTS)
-	rm -rf $(TOP_ECO_REPAIR) $(TOP_WORK)/logs/asap7/xte_top/eco_repair $(TOP_WORK)/reports/asap7/xte_top/eco_repair
-	mkdir -p $(TOP_ECO_REPAIR)
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO_REPAIR)/5_eco_start.odb
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO_REPAIR)/5_eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco \
-		XTE_ECO_SPEF=$(TOP_ECO)/6_final.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
-	test -f $(TOP_ECO_REPAIR)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco_repair do-6_report do-gds
-	test -f $(TOP_ECO_REPAIR)/6_final.odb
-	test -f $@
-
-$(TOP_ECO_HOLD)/6_final.gds: $(TOP_ECO_REPAIR)/6_final.gds $(XTE_ROOT)/flow/xte_top/eco_hold.tcl $(XTE_ROOT)/flow/xte_top/eco_round.tcl $(XTE_ROOT)/flow/xte_top/eco_round_route.tcl
-	rm -rf $(TOP_ECO_HOLD) $(TOP_WORK)/logs/asap7/xte_top/eco_hold $(TOP_WORK)/reports/asap7/xte_top/eco_hold
-	mkdir -p $(TOP_ECO_HOLD)
-	cp $(TOP_ECO_REPAIR)/6_final.odb $(TOP_ECO_HOLD)/5_eco_start.odb
-	cp $(TOP_ECO_REPAIR)/6_1_fill.sdc $(TOP_ECO_HOLD)/5_eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco \
-		XTE_ECO_SPEF=$(TOP_ECO_REPAIR)/6_final.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco_hold run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
-	test -f $(TOP_ECO_HOLD)/6_1_fill.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco_hold do-6_report do-gds
-	test -f $(TOP_ECO_HOLD)/6_final.odb
-	test -f $@
