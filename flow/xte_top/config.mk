@@ -82,7 +82,7 @@ export SETUP_SLACK_MARGIN = 20
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(XTE_TOP_DIR)/grt_stage.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(XTE_TOP_DIR)/grt_setup.tcl
 
 # FINISH
 # The SRAMs have no layout in the kit and stay empty cells in the GDS.
