@@ -62,7 +62,24 @@ global_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
 repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
+
+# SLOW CLOCK NETS ON GLOBAL ROUTES
+# The drain's clock net reads 233 ps of slew on placement parasitics and
+# 514 ps at its far loads on global routes (R16), over the 320 ps limit, so
+# slow clock nets are found and split on global routes. A split by span on
+# placement parasitics moved the divider's clock by 151 ps (R16).
+global_route -start_incremental
+set splits [split_slow_clock_nets 160.0]
+utl::info FLW 1009 "$splits split buffers on slow clock nets."
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper -setup -max_passes $::env(XTE_SETUP_PASSES)
+
 set capture_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach round {1 2} {
   global_route -start_incremental
