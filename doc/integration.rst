@@ -79,10 +79,10 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels to GDS and writes each level's views from
-the database that sign-off reads: the routed tile, and the routed top after
-its ECO stage (the route's own database where no ECO has run). The views are
-not kept in the repository. They are collected in ``build/views/xte_tile/``
-and ``build/views/xte_top/``, and every file below is looked for once copied.
+the database that sign-off reads: the routed tile and the routed top. The
+views are not kept in the repository. They are collected in
+``build/views/xte_tile/`` and ``build/views/xte_top/``, and every file below
+is looked for once copied.
 The views of release 1.0 come from run R11, one ``make signoff`` from a clean
 checkout: the tile's equal R08's, and the top's come from the ECO stage on a
 route that repeats R09's.

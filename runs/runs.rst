@@ -272,3 +272,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 1,727 (route)
      -
      - r15_third_eco_round.rst
+   * - R16
+     - tile
+     - ec52c7f (clean machine)
+     - GDS, views, sign-off PASS
+     - +4.98 (sign-off)
+     -
+     - +10.76 at FF (sign-off)
+     -
+     - 0 (sign-off)
+     - 3,504.5
+     - r16_tree_step.rst
+   * - R16
+     - top
+     - edb57f5 (RTL), ca90cf0 and 75bb268 (tree 5), 40cd170 (tree 6)
+     - six trees from one placement; tree 5 to global route, detailed route clean in nine passes (86.7 min), final report and GDS; sign-off FAIL on electrical (clock slew) and slack; tree 6 (40cd170, 3 threads) to global route: setup -18.33, no slew or hold miss
+     - -3.93 (global route); -26.46 (final report)
+     - -5.45 (global route); -59.99 (final report)
+     - +9.80 at FF (global route); -8.11 at FF, 31 endpoints (final report)
+     - 0 (11.44% usage)
+     - 0 (route)
+     - 6,152.3 (global route)
+     - r16_tree_step.rst

@@ -19,49 +19,41 @@ records are in [runs/](runs/).
 
 ## Status
 
-Run R13 (runs/r13_make_signoff.rst) is the one layout of the solver's new
-commit order (edb57f5), built on the tile views of the flow's writer and
-through the ECO stage with its capture clock stages and early SRAM taps
-(f1d192b). The tile gives `SIGNOFF PASS` on `signoff/xte_tile.toml`, with
-R08's figures to the last digit, and `signoff run --release` in this
-repository passes it too (28 checks). The top of R13 routed clean in seven
-passes (14,155 to 0 violations) with setup at -33.3 ps in the flow's final
-report. Its ECO stage added capture clock stages, moved three SRAM clocks to
-earlier tree nets, and repaired setup and hold to +5.0 ps on the edit
-session's estimate. Its route ended clean, but the top of R13 does not sign
-off: 14 loads of one drain clock net see 410 ps of slew (limit 320 ps), hold
-misses by 19.2 ps at FF on 176 endpoints behind the clock nets that the ECO
-loaded, and setup by 1.9 ps. Flat timing gives the same slack, and one SRAM
-clock (`running[1]`) leads by 20.6 ps at SS, outside its window. So the
-top is not signed off on this RTL, and its signed-off figures remain R11's,
-on the RTL before the mend.
+The top of the mended RTL (edb57f5) is not signed off. The last layout of
+the top that finished and signed off is release 1.0 (R11, b2bd96d), whose
+RTL still holds the solver's commit-order bug. The tile of the mended RTL is
+signed off: it gives `SIGNOFF PASS` on `signoff/xte_tile.toml` with R08's
+figures to the last digit (R13, and again R16 on a clean machine), and
+`signoff run --release` passes it too (28 checks).
 
-Run R14 (runs/r14_second_eco_round.rst) is a second ECO round on R13's top
-(0c1aeb0 and 94d32aa, `make top-eco` on R13's build). It split the drain
-clock net, moved the SRAM clock branches of `running[1]` and the snapshot
-buffer to tap buffers of their own, added six capture clock stages and 187
-hold buffers, and its route ended clean. Its sign-off finds no miss in
-electrical (no slew miss) or levels, which failed only on their pending
-rows, since removed, and passes DRC, but slack misses: hold by 17.1 ps at FF on 144
-endpoints, from the snapshot buffer into the averaging unit and into
-`running[1]`, and setup by 1.15 ps at SS on two clock gate enables. Flat
-timing reads the same slack, and `running[1]` leads by -11.0 ps at SS and
--35.2 ps at FF, outside its window, where the round had forecast 57.8 and
-24.0 ps on placement parasitics.
+The best routed top of this RTL is R14 (runs/r14_second_eco_round.rst), the
+second of three ECO rounds on R13's route. Its sign-off passes every check
+but slack: hold misses by 17.1 ps at FF on 144 endpoints, from the snapshot
+buffer into the averaging unit and into `running[1]`, and setup by 1.15 ps
+at SS on two clock gate enables. Flat timing reads the same slack, and the
+SRAM clock of `running[1]` leads its input registers by -11.0 ps at SS
+(window 37.8 to 82.2 ps) and -35.2 ps at FF (window 0 to 88.9 ps). The third
+round (R15) stalled in its route. Each ECO round's route took two to three
+and a half hours, so `make signoff` through those rounds could not finish in
+a working day. Their scripts (flow/xte_top/eco*.tcl) stay in the tree and
+run at 5e76aa7 with `make top-eco`; the build no longer runs them.
 
-Run R15 (runs/r15_third_eco_round.rst) is a third ECO round on R14's top
-(flow/xte_top/eco_hold.tcl, f2e9f0c). Its edit session read R14's database
-as sign-off does and repaired on R14's own extraction with 8 ps setup and
-15 ps hold margins, to a forecast of +8.29 and +15.00 ps. It found no tap
-move that puts the lead of `running[1]` inside its window with 5 ps to
-spare. Its route stopped once on a pin without an access point (DRT-1231),
-started again, and stalled at 1,727 violations, 795 of them between clock
-tree nets and the supply rails on M1 and M2. So R15 has no routed database,
-and the top on this RTL is not signed off.
-
-The databases of R11, signed off at both levels for release 1.0, hold the
-RTL before the solver's mend. They stay the release 1.0 build and are not
-this RTL.
+R16 (runs/r16_tree_step.rst) moves their clock measures into the top's tree
+step, ahead of the one route: SRAM clocks on BUFx12f tap buffers of their
+own, placed by measured climbs and pad counts, and capture clock stages
+chosen on a global route of the tree. Six trees were built on one placement.
+Tree 5 routed clean in 86.7 minutes at 12 threads, and the flow's final
+report reads setup at -26.46 ps (3 endpoints), 31 hold violations (-8.11 ps
+at FF) and 14 clock slew violations, all on the drain's clock net, where
+the global route stage had read -3.93 ps and no hold violation.
+Its sign-off fails on electrical (14 clock pins over the 320 ps slew
+limit, 416.6 ps worst) and on slack (setup -26.46 ps at SS on 3 endpoints,
+hold -11.06 ps at FF on 35 endpoints); LVS, equivalence, IR drop, power and
+the other checks that had ended pass, and DRC and levels had not ended when
+this was written. Tree 6 is the flow as it now stands: it also splits slow
+clock nets on the tree step's global route, and its global route stage
+reads no slew, hold or capacitance miss and setup at -18.33 ps on 5
+endpoints. Its route had not ended when this was written.
 
 **RTL freeze** was declared at d9a8a68. The one RTL change since, edb57f5,
 has its reason from a failing bench run (`commits`) in its commit message.
@@ -87,9 +79,10 @@ Closed:
 - The placed tile meets every floorplan and scan target of `make tile-check`.
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
-  views agreement (1), the tile's view writer (1), the top's views (1), the
-  ECO route's stops (2, for each of the two route sessions), scan shift (12)
-  and four-state (3). They were run on R11's and R12's builds, and all of
+  views agreement (1), the tile's view writer (1), the top's views (1), scan
+  shift (12) and four-state (3). The ECO route's stops (2 cases for each of
+  its two route sessions) left `make check-cases` with the ECO rounds and
+  run at 5e76aa7. They were run on R11's and R12's builds, and all of
   them on R13 and on R14 (the top's flat timing fails on both, see Open;
   on R14 the views agreement, the top's views, scan shift and the
   four-state runs pass). The two cases
@@ -115,25 +108,24 @@ Open:
   exceeds the 600 ps that the notes gave. From the top's port it reads
   1,421.6 ps at SS and 841.7 ps at FF on R14's top after its second ECO
   round, which does not sign off. This is a miss. The notes give the measured delays.
-- The top on this RTL does not sign off (R14, listed in signoff/pending):
-  hold misses by 17.1 ps at FF on 144 endpoints, from the snapshot
-  buffer's read registers into the averaging unit and into `running[1]`,
-  whose capture clocks run through two tree nets with long wires
-  (`delaynet_21_core_clk`, `clknet_leaf_25_core_clk`), and setup by
-  1.15 ps at SS on two clock gate enables. Flat timing also finds the SRAM
-  clock of `running[1]` late: it leads its input registers by -11.0 ps at
-  SS (window 37.8 to 82.2 ps) and -35.2 ps at FF (window 0 to 88.9 ps). The
-  third ECO round (R15) repaired the slack on R14's extraction and left the
-  lead, since no tap move was forecast inside the window with 5 ps to
-  spare, and its route stalled at 1,727 violations, so it has no database.
+- The top on this RTL does not sign off. Its best routed figures are R14's
+  (see Status), listed in signoff/pending. R16's routed tree 5 misses setup
+  by 26.46 ps, hold by 8.11 ps and the clock slew limit in the flow's own
+  report, and the flow as it now stands (tree 6) misses setup by 18.33 ps at
+  global route.
 - The route of an ECO round on the top stalled once (R15): after a stop on a
   pin without an access point and a second start, each pass of the router
-  took no time and left the same 1,727 violations. Why was not found.
-- A route of an ECO round takes about two hours here whatever the number of
-  changed nets, since the router's first pass covers the whole die (R13:
-  12,343 nets, R14: 452 nets, both about 14,000 violations after that
-  pass). So a round, its report and the top's sign-off take three to four
-  hours.
+  took no time and left the same 1,727 violations. Why was not found. The
+  rounds are no longer part of the build.
+- The tree step splits slow clock nets on its first global route (tree 6).
+  That cures the drain clock's slew, which read 416.6 ps after tree 5's route
+  against the 320 ps limit, and costs setup at global route: -18.33 ps
+  against -3.93 ps on tree 5.
+- The tree step pads the register tree on placement parasitics, where R16's
+  registers spread over 40 ps (1% to 99%), while global routes spread them
+  over 123 ps. The capture stages, chosen on global routes, take up what
+  that spread costs setup, and hold repair on global routes what it costs
+  hold.
 - The top's own models give each output only its late arrival and each input
   one check value. The early arrival was up to 79.4 ps sooner at SS
   (`pkt_in_ready`, R13), which the integration notes give for the
@@ -153,8 +145,10 @@ Open:
 
 ## Since release 1.0
 
-R13 is the one layout of this round (runs/r13_make_signoff.rst). Against
-release 1.0 it changes the following.
+R13 to R15 (runs/r13_make_signoff.rst to runs/r15_third_eco_round.rst) laid
+the mended RTL out with three ECO rounds, and R16 (runs/r16_tree_step.rst)
+with the tree step below and one route. Against release 1.0 the repository
+changes the following.
 
 - Solver: a solve that waits when a commit ends goes ahead of a commit
   requested while that commit ran (edb57f5). Before, COMMIT writes faster
@@ -172,6 +166,15 @@ release 1.0 it changes the following.
 - Top views: a scan-shift model at each corner beside the functional one,
   and scripts/top_views.sh, which compares both modes' models with the
   top's own timing at SS, TT and FF within 0.1 ps.
+- Top tree step: each SRAM clock buffer is a BUFx12f and hangs on a BUFx12f
+  tap buffer of its own beside its tap's driver where the tap lies over
+  20 um away, climbs the register tree while it arrives more than 5 ps after
+  its target, and gets pad stages corrected one at a time. The capture clock
+  stages are chosen on a global route of the tree, with the incremental
+  global route started ahead of them, and hold is repaired there on global
+  routes.
+- The ECO rounds below ran on R13's route. They are no longer part of the
+  build and run at 5e76aa7 (`make top-eco`).
 - ECO stage, first round: two sessions. The edits give the leaf buffers of
   the last setup misses capture clock stages (flow/xte_top/capture_skew.tcl),
   give an SRAM that leads its input registers by less than 37.8 ps a BUFx12f
@@ -270,24 +273,16 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
-At d152a44 the whole command, through `.ci/run`, took 27 minutes on a clean
-clone with an empty HOME, at low priority beside a 12-thread route on 15
-cores (24 minutes at 26166e1 beside the top's flow).
+At 75bb268 the whole command, through `.ci/run`, took 21.1 minutes on a
+clean clone with an empty HOME, at low priority beside a 12-thread route on
+15 cores.
 
 The full build is
 
     make signoff
 
-which builds the tile and the top from a clean checkout to GDS, runs the
-top's ECO stage on its routed database in three rounds (`make top-eco`: the
-first, flow/xte_top/eco.tcl, with capture clock stages on the leaves of the
-last setup misses and the SRAM clock leads corrected both ways; the second,
-flow/xte_top/eco_repair.tcl, which splits slow clock nets, taps late SRAM
-clocks from their own buffer and repairs on the first round's extraction;
-the third, flow/xte_top/eco_hold.tcl, which repairs on the second round's
-extraction with margins for the route's drift and moves an SRAM tap where
-its forecast lead falls inside the window,
-and whose database is the one signed off), `make views`
+which builds the tile and the top from a clean checkout to GDS in one route
+each (`make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
@@ -298,7 +293,8 @@ through every chain (scripts/scan_shift.py) and a four-state simulation after
 reset (scripts/four_state.py). The thread counts are fixed, since a run repeats
 exactly only at the same count: 8 for the tile's flow (FLOW_THREADS), 12 for
 the top's (TOP_THREADS) and 4 for each sign-off run (SIGNOFF_JOBS), with the
-tile's sign-off beside the top's build. It took 358 minutes on 15 cores (R11). Each own
+tile's sign-off beside the top's build. With the ECO stage of release 1.0 it
+took 358 minutes on 15 cores (R11). Each own
 check has bad inputs in tests/cases/checks/ on which it was seen to fail.
 
 `build/` should be a link to a folder outside the checkout (for example under
