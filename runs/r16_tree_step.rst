@@ -256,6 +256,47 @@ global routes and the extraction was not measured.
 Tree 5 after the route, from the flow's final report (final_all.webp.png,
 scaled with ImageMagick to 1000 pixels wide and 64 colors).
 
+Flat timing of tree 5 (scripts/flat_timing.sh on its sign-off outputs and
+the tile's, 9.9 minutes) fails on the same slack and on three SRAM leads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lead at SS, tree step (placement)
+     - lead at SS, routed (window 37.8 to 82.2 ps)
+     - lead at FF, routed (window 0 to 88.9 ps)
+   * - ``running[0]``
+     - 67.6
+     - 92.8 (fail)
+     - 44.8
+   * - ``running[1]``
+     - 66.5
+     - 73.6
+     - 38.9
+   * - ``running[2]``
+     - 68.1
+     - 36.4 (fail)
+     - 2.5
+   * - ``running[3]``
+     - 64.3
+     - 40.3
+     - 4.7
+   * - template bank
+     - 55.2
+     - 58.3
+     - 22.7
+   * - snapshot buffer
+     - 65.7
+     - 82.7 (fail)
+     - 63.7
+
+The tiles' clock spread (22.9 ps), the skew between tiles (16.8 ps) and the
+top's offset from the tiles (10.4 ps) pass. The leads moved by -32 to +25 ps
+between the tree step's estimate and the extraction. From ``scan_en`` the
+farthest scan flop is 1,414.3 ps away at SS and 838.5 ps at FF, and the
+farthest clock gate 1,196.1 and 770.3 ps, on a top that does not sign off.
+
 What is open
 ------------
 
@@ -269,6 +310,8 @@ What is open
 - Tree 6, the flow as it now stands, misses setup by 18.33 ps at global
   route. Its route was started at 12 threads after tree 5's and had not
   ended when this record was written.
+- The SRAM leads are set on placement parasitics and moved by up to 32 ps
+  after the route, three of six out of the window at SS (tree 5).
 - The tree's padding balances on placement parasitics, where the spread is
   40 ps, while global routes spread the same registers over 123 ps.
 - The tree step's hold repair on global routes took 20 minutes (2,958

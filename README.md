@@ -50,7 +50,10 @@ Its sign-off fails on electrical (14 clock pins over the 320 ps slew
 limit, 416.6 ps worst) and on slack (setup -26.46 ps at SS on 3 endpoints,
 hold -11.06 ps at FF on 35 endpoints); LVS, equivalence, IR drop, power and
 the other checks that had ended pass, and DRC and levels had not ended when
-this was written. Tree 6 is the flow as it now stands: it also splits slow
+this was written. Flat timing of tree 5 reads the same slack and puts three
+of the six SRAM leads outside their window at SS (36.4, 82.7 and 92.8 ps),
+where the tree step had set all six at 55.2 to 68.1 ps on placement
+parasitics. Tree 6 is the flow as it now stands: it also splits slow
 clock nets on the tree step's global route, and its global route stage
 reads no slew, hold or capacitance miss and setup at -18.33 ps on 5
 endpoints. Its route had not ended when this was written.
@@ -121,6 +124,8 @@ Open:
   That cures the drain clock's slew, which read 416.6 ps after tree 5's route
   against the 320 ps limit, and costs setup at global route: -18.33 ps
   against -3.93 ps on tree 5.
+- The tree step sets the SRAM leads on placement parasitics, and they moved
+  by -32 to +25 ps after tree 5's route.
 - The tree step pads the register tree on placement parasitics, where R16's
   registers spread over 40 ps (1% to 99%), while global routes spread them
   over 123 ps. The capture stages, chosen on global routes, take up what
