@@ -304,9 +304,12 @@ What is open
   flow's own report. Its sign-off (``signoff run`` at 4 jobs) fails on
   electrical (14 clock pins over 320 ps, 416.6 ps worst) and on slack
   (setup -26.46 ps at SS on 3 endpoints, hold -11.06 ps at FF on 35
-  endpoints). LVS, equivalence, IR drop, power and the other checks that
-  had ended pass. DRC and levels had not ended when this record was
-  written.
+  endpoints), and its other 26 checks pass, DRC, LVS, equivalence, IR drop
+  and levels among them (71 minutes beside tree 6's route):
+
+  ::
+
+      SIGNOFF FAIL xte_top (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
 - Tree 6, the flow as it now stands, misses setup by 18.33 ps at global
   route. Its route was started at 12 threads after tree 5's and had not
   ended when this record was written.

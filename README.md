@@ -48,9 +48,8 @@ at FF) and 14 clock slew violations, all on the drain's clock net, where
 the global route stage had read -3.93 ps and no hold violation.
 Its sign-off fails on electrical (14 clock pins over the 320 ps slew
 limit, 416.6 ps worst) and on slack (setup -26.46 ps at SS on 3 endpoints,
-hold -11.06 ps at FF on 35 endpoints); LVS, equivalence, IR drop, power and
-the other checks that had ended pass, and DRC and levels had not ended when
-this was written. Flat timing of tree 5 reads the same slack and puts three
+hold -11.06 ps at FF on 35 endpoints), and its other 26 checks pass, DRC,
+LVS, equivalence, IR drop and levels among them. Flat timing of tree 5 reads the same slack and puts three
 of the six SRAM leads outside their window at SS (36.4, 82.7 and 92.8 ps),
 where the tree step had set all six at 55.2 to 68.1 ps on placement
 parasitics. Tree 6 is the flow as it now stands: it also splits slow
