@@ -256,6 +256,24 @@ global routes and the extraction was not measured.
 Tree 5 after the route, from the flow's final report (final_all.webp.png,
 scaled with ImageMagick to 1000 pixels wide and 64 colors).
 
+Tree 6 was routed at 12 threads after tree 5, in 88.6 minutes, through
+14,245, 1,957, 1,206, 49, 5, 2, 2 and 0 violations. The flow's final report:
+
+::
+
+    tns max -101.92
+    worst slack max -28.97
+    max slew violation count 1
+    setup violation count 6
+    hold violation count 42
+
+The worst setup path runs from ``u_solver.u_divider.operand_held[1]`` to
+``remainder[50]``, the worst hold path (-7.45 ps at FF) from
+``u_drain.tile_column[3].collect[23]`` to ``u_drain.sram_write_data[119]``,
+and the one slew miss is a data pin (``_48124_/B``, 323.7 ps). The split took
+the drain clock's slew misses away, and setup after the route is 10.6 ps
+worse than at global route.
+
 Flat timing of tree 5 (scripts/flat_timing.sh on its sign-off outputs and
 the tile's, 9.9 minutes) fails on the same slack and on three SRAM leads:
 
@@ -310,9 +328,8 @@ What is open
   ::
 
       SIGNOFF FAIL xte_top (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
-- Tree 6, the flow as it now stands, misses setup by 18.33 ps at global
-  route. Its route was started at 12 threads after tree 5's and had not
-  ended when this record was written.
+- Tree 6, the flow as it now stands, misses setup by 28.97 ps and hold by
+  7.45 ps after its route. Its sign-off was not run.
 - The SRAM leads are set on placement parasitics and moved by up to 32 ps
   after the route, three of six out of the window at SS (tree 5).
 - The tree's padding balances on placement parasitics, where the spread is

@@ -286,7 +286,7 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R16
      - top
      - edb57f5 (RTL), ca90cf0 and 75bb268 (tree 5), 40cd170 (tree 6)
-     - six trees from one placement; tree 5 to global route, detailed route clean in nine passes (86.7 min), final report and GDS; sign-off FAIL on electrical (clock slew) and slack; tree 6 (40cd170, 3 threads) to global route: setup -18.33, no slew or hold miss
+     - six trees from one placement; tree 5 to global route, detailed route clean in nine passes (86.7 min), final report and GDS; sign-off FAIL on electrical (clock slew) and slack; tree 6 (40cd170, 3 threads to global route, route at 12): setup -18.33 at global route with no slew or hold miss, routed clean in eight passes (88.6 min), final report setup -28.97, hold -7.45 at FF on 42 endpoints, one data slew miss; tree 6 sign-off not run
      - -3.93 (global route); -26.46 (final report)
      - -5.45 (global route); -59.99 (final report)
      - +9.80 at FF (global route); -8.11 at FF, 31 endpoints (final report)

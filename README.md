@@ -55,7 +55,10 @@ where the tree step had set all six at 55.2 to 68.1 ps on placement
 parasitics. Tree 6 is the flow as it now stands: it also splits slow
 clock nets on the tree step's global route, and its global route stage
 reads no slew, hold or capacitance miss and setup at -18.33 ps on 5
-endpoints. Its route had not ended when this was written.
+endpoints. It routed clean in 88.6 minutes, and the flow's final report
+reads setup at -28.97 ps (6 endpoints, the divider's remainder), 42 hold
+violations (-7.45 ps at FF, inside the drain) and one slew violation on a
+data pin (323.7 ps), with none left on the clock. Its sign-off was not run.
 
 **RTL freeze** was declared at d9a8a68. The one RTL change since, edb57f5,
 has its reason from a failing bench run (`commits`) in its commit message.
@@ -113,8 +116,8 @@ Open:
 - The top on this RTL does not sign off. Its best routed figures are R14's
   (see Status), listed in signoff/pending. R16's routed tree 5 misses setup
   by 26.46 ps, hold by 8.11 ps and the clock slew limit in the flow's own
-  report, and the flow as it now stands (tree 6) misses setup by 18.33 ps at
-  global route.
+  report, and the flow as it now stands (tree 6) misses setup by 28.97 ps and
+  hold by 7.45 ps after its route in the same report.
 - The route of an ECO round on the top stalled once (R15): after a stop on a
   pin without an access point and a second start, each pass of the router
   took no time and left the same 1,727 violations. Why was not found. The
