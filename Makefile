@@ -40,7 +40,7 @@ floorplan-check: tile-place
 # FLOORPLAN TARGETS AFTER PLACEMENT AND ROUTING
 top-check:
 	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_RESULTS)/3_place.odb
-	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_RESULTS)/6_final.odb
+	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_ECO)/6_final.odb
 
 # HAND-OFF VIEWS
 # Each level is built in its own make, so that the views are written from the
@@ -85,7 +85,7 @@ signoff:
 	status=0; \
 	{ $(SIGNOFF) run signoff/xte_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/xte_tile --record && \
 		$(MAKE) tile-check-final; } > build/signoff/xte_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) top-final && $(MAKE) views || status=1; \
+	$(MAKE) top-eco && $(MAKE) views || status=1; \
 	wait $$tile || status=1; \
 	cat build/signoff/xte_tile.log; \
 	$(SIGNOFF) run signoff/xte_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xte_top --record || status=1; \
@@ -127,6 +127,10 @@ check-cases:
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/top_views/swapped_corners.sh"; status=1; fi; \
 	sh tests/cases/checks/views/input_transition.sh; \
 	if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/views/input_transition.sh"; status=1; fi; \
+	for case in unfinished_route unguided_net; do \
+		sh tests/cases/checks/eco/$$case.sh eco_round_route.tcl; \
+		if [ $$? -ne 1 ]; then echo "NOT FAILED: tests/cases/checks/eco/$$case.sh eco_round_route.tcl"; status=1; fi; \
+	done; \
 	bash tests/cases/checks/scan/run_cases.sh tile $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/scan/run_cases.sh top $(TOP_NETLIST) $(TILE_NETLIST) || status=1; \
 	bash tests/cases/checks/four_state/run_cases.sh tile || status=1; \

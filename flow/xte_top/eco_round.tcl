@@ -1,10 +1,10 @@
-# ECO ROUNDS AFTER THE FIRST
+# ECO ROUND ON A ROUTED DATABASE
 # Each round reads the extraction of the route before it, notes every placed
 # cell and every net's pins, and starts the incremental global route ahead of
 # any edit, since a net changed before the start gets no guides (R13). At the
 # end only new and changed cells are legalized, and only changed nets lose
-# their wires. The first round's route gave every net on a second-metal pin
-# the router's own wires, so such nets are not cleared again here.
+# their wires. Nets on second-metal pins keep their wires, and the route
+# script routes again any such net that stops the router (DRT-1231).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_dont_use $::env(DONT_USE_CELLS)

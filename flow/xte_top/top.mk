@@ -87,11 +87,38 @@ top-final: top-route
 		XTE_ODB=$(TOP_RESULTS)/6_final.odb XTE_REPORT_DIR=$(TOP_WORK) XTE_REPORT_NAME=xte_top_routed; }
 	$(PYTHON_EXE) $(XTE_ROOT)/flow/xte_top/layout_picture.py $(TOP_WORK)/xte_top_routed.boxes $(TOP_WORK)/xte_top_routed.png
 
+# SLEW ECO
+# One round on the routed database, a flow variant of its own that reads the
+# route's extraction and repairs the nets over the slew limit. Its edit session
+# writes 5_eco_placed.odb, and the detailed route runs in a session of its own
+# that fails on any violation left. The flow's final report and GDS merge then
+# run on it, and its database is the one that sign-off reads.
+TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco_slew
+TOP_ECO_SCRIPTS = $(addprefix $(XTE_ROOT)/flow/xte_top/,eco_slew.tcl eco_round.tcl eco_round_route.tcl grt_setup.tcl fence_legalize.tcl)
+
+.PHONY: top-eco
+
+top-eco: top-final
+	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
+	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco_slew $(TOP_WORK)/reports/asap7/xte_top/eco_slew
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco \
+		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_slew do-6_report do-gds
+	test -f $(TOP_ECO)/6_final.odb
+	test -f $@
+
 # TOP VIEWS
-# Written from the routed database that sign-off reads, one session a corner
+# Written from the ECO's database that sign-off reads, one session a corner
 # and one a mode.
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_SOURCE = $(TOP_RESULTS)
+TOP_VIEW_SOURCE = $(TOP_ECO)
 
 # A session that stops part way can leave some of its views written, so the
 # folder is cleared first and each view is looked for at the end. Each corner
@@ -100,7 +127,7 @@ TOP_VIEW_SOURCE = $(TOP_RESULTS)
 TOP_VIEW_NAMES = xte_top.lef xte_top.v xte_top_lvs.v xte_top_func.sdc xte_top_shift.sdc \
 	$(foreach corner,slow typical fast,xte_top_$(corner).lib xte_top_shift_$(corner).lib xte_top_$(corner).spef)
 
-top-views: top-final
+top-views: top-eco
 	@echo "top views from $(TOP_VIEW_SOURCE)/6_final.odb"
 	rm -rf $(TOP_VIEWS)
 	for corner in slow typical fast; do \
