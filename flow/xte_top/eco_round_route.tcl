@@ -16,65 +16,80 @@ if {[llength $unguided]} {
   utl::error FLW 949 "[llength $unguided] nets have neither wires nor guides: [join [lrange $unguided 0 9] {, }]."
 }
 
-# DETAILED ROUTE
+# NETS OF BLOCKED PINS
 # The router can stop with DRT-1231 on a pin of a net that the round did not
-# touch, far from every edit (R14: the D pin of an output FIFO register 150 um
-# from the nearest new cell, seven minutes in). Such a net loses its wires and
-# gets new guides, and the route starts again, at most six times.
+# touch, far from every edit. A second detailed_route in the same session
+# routes every net again from its guides, so each attempt runs in a session of
+# its own. An attempt that stops notes the pins in 5_eco_blocked.txt, and the
+# next one gives their nets new guides and routes them anew.
+set blocked_file $::env(RESULTS_DIR)/5_eco_blocked.txt
+set blocked {}
+if {[file exists $blocked_file]} {
+  set channel [open $blocked_file]
+  set blocked [split [string trim [read $channel]] \n]
+  close $channel
+}
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_setup.tcl]
+if {[llength $blocked]} {
+  global_route -start_incremental
+  foreach pin $blocked {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 925 "The router named pin $pin, which is not on a net."
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 923 "Net [[$iterm getNet] getName] of $pin is routed again."
+  }
+  global_route -end_incremental
+}
+
+# DETAILED ROUTE
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args XTE_ECO_ROUTE_PASSES -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] grt_setup.tcl]
 
-proc route_with_retries {drc_report route_args stem} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $drc_report
-    set attempt_log $::env(LOG_DIR)/${stem}_attempt_$attempt.log
-    utl::teeFileBegin $attempt_log
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set channel [open $attempt_log]
-    set blocked {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
-      lappend blocked $pin
-    }
-    close $channel
-    if {![llength $blocked]} {
-      utl::error FLW 926 "The ECO route stopped on $message."
-    }
-    if {$attempt == 6} {
-      utl::error FLW 927 "The ECO route still stops on pins without access after $attempt attempts: [join $blocked {, }]."
-    }
-    global_route -start_incremental
-    foreach pin $blocked {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 925 "The router named pin $pin, which is not on a net."
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      utl::info FLW 924 "Attempt $attempt stopped on $pin: net [[$iterm getNet] getName] is routed again."
-    }
-    global_route -end_incremental
+proc route_once {drc_report route_args blocked blocked_file stem} {
+  file delete $drc_report
+  set route_log $::env(LOG_DIR)/$stem.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
   }
+  set channel [open $route_log]
+  set stops {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] {
+    lappend stops $pin
+  }
+  close $channel
+  if {![llength $stops]} {
+    utl::error FLW 926 "The ECO route stopped on $message."
+  }
+  foreach pin $stops {
+    if {[lsearch -exact $blocked $pin] >= 0} {
+      utl::error FLW 927 "The ECO route stops again on $pin after its net was routed anew."
+    }
+  }
+  set channel [open $blocked_file a]
+  puts $channel [join $stops \n]
+  close $channel
+  utl::error FLW 924 "The ECO route stopped on pins without access points: [join $stops {, }]. Their nets are routed anew in the next attempt."
 }
 
-route_with_retries $drc_report $route_args 5_eco_route
+route_once $drc_report $route_args $blocked $blocked_file 5_eco_detailed_route
 
 # Rerouted nets can break the antenna rules again.
 if {[check_antennas]} {
   repair_antennas
-  route_with_retries $drc_report $route_args 5_eco_route_antennas
+  route_once $drc_report $route_args $blocked $blocked_file 5_eco_detailed_route_antennas
 }
 
 # VIOLATIONS

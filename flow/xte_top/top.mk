@@ -90,8 +90,9 @@ top-final: top-route
 # SLEW ECO
 # One round on the routed database, a flow variant of its own that reads the
 # route's extraction and repairs the nets over the slew limit. Its edit session
-# writes 5_eco_placed.odb, and the detailed route runs in a session of its own
-# that fails on any violation left. The flow's final report and GDS merge then
+# writes 5_eco_placed.odb. The detailed route runs in sessions of their own,
+# a new one where the router stops on a pin without an access point, at most
+# six, and fails on any violation left. The flow's final report and GDS merge then
 # run on it, and its database is the one that sign-off reads.
 TOP_ECO = $(TOP_WORK)/results/asap7/xte_top/eco_slew
 TOP_ECO_SCRIPTS = $(addprefix $(XTE_ROOT)/flow/xte_top/,eco_slew.tcl eco_round.tcl eco_round_route.tcl grt_setup.tcl fence_legalize.tcl)
@@ -108,7 +109,11 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/5_eco_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco \
 		XTE_ECO_SPEF=$(TOP_RESULTS)/6_final.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	for attempt in 1 2 3 4 5 6; do \
+		$(TOP_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_round_route.tcl \
+			RUN_LOG_NAME_STEM=5_eco_route_$$attempt && break; \
+		grep -q "FLW-0924" $(TOP_WORK)/logs/asap7/xte_top/eco_slew/5_eco_route_$$attempt.log && test $$attempt -lt 6 || exit 1; \
+	done
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco_slew do-6_report do-gds
 	test -f $(TOP_ECO)/6_final.odb
