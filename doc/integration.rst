@@ -79,7 +79,8 @@ Hand-off views
 --------------
 
 ``make views`` builds both levels to GDS and writes each level's views from
-the database that sign-off reads: the routed tile and the routed top. The
+the database that sign-off reads: the routed tile, and the top after the
+slew ECO round on its route. The
 views are not kept in the repository. They are collected in
 ``build/views/xte_tile/`` and ``build/views/xte_top/``, and every file below
 is looked for once copied.

@@ -294,3 +294,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (route)
      - 6,152.3 (global route)
      - r16_tree_step.rst
+   * - R17
+     - tile
+     - 9e3e882 (stages), make signoff at 9806c47
+     - GDS, views, sign-off PASS
+     - +4.98 (sign-off)
+     -
+     - +10.76 at FF (sign-off)
+     -
+     - 0 (sign-off)
+     - 3,504.5
+     - r17_slew_eco.rst
+   * - R17
+     - top
+     - 9e3e882 (to the route), 9806c47 (slew ECO round)
+     - route clean (48.4 min) with one slew miss (323.69 ps); slew ECO round: five drivers resized on the extraction, 14 nets routed again in three attempts (96 min), final report with no slew miss
+     - -18.33 (global route); -28.04 (final report after the round)
+     - -73.23 (final report after the round)
+     - -7.64 at FF, 40 endpoints (final report after the round)
+     - 0
+     - 0 (ECO route)
+     -
+     - r17_slew_eco.rst

@@ -19,46 +19,23 @@ records are in [runs/](runs/).
 
 ## Status
 
-The top of the mended RTL (edb57f5) is not signed off. The last layout of
-the top that finished and signed off is release 1.0 (R11, b2bd96d), whose
-RTL still holds the solver's commit-order bug. The tile of the mended RTL is
-signed off: it gives `SIGNOFF PASS` on `signoff/xte_tile.toml` with R08's
-figures to the last digit (R13, and again R16 on a clean machine), and
-`signoff run --release` passes it too (28 checks).
+The tile of the mended RTL (edb57f5) is signed off, and the top is not.
+`make signoff` at 9806c47 (R17, runs/r17_slew_eco.rst) gives `SIGNOFF PASS`
+on the tile, with R08's figures to the last digit, and the top's sign-off had
+not finished when this was written. The flow's final report on the top, after
+its slew ECO round, finds no slew miss, and setup misses by 28.04 ps at SS on
+5 endpoints (the divider's remainder) and hold by 7.64 ps at FF on 40
+endpoints (inside the drain). Both misses stand in signoff/pending. The last top that signed off is
+release 1.0 (R11, b2bd96d), whose RTL still holds the solver's commit-order
+bug.
 
-The best routed top of this RTL is R14 (runs/r14_second_eco_round.rst), the
-second of three ECO rounds on R13's route. Its sign-off passes every check
-but slack: hold misses by 17.1 ps at FF on 144 endpoints, from the snapshot
-buffer into the averaging unit and into `running[1]`, and setup by 1.15 ps
-at SS on two clock gate enables. Flat timing reads the same slack, and the
-SRAM clock of `running[1]` leads its input registers by -11.0 ps at SS
-(window 37.8 to 82.2 ps) and -35.2 ps at FF (window 0 to 88.9 ps). The third
-round (R15) stalled in its route. Each ECO round's route took two to three
-and a half hours, so `make signoff` through those rounds could not finish in
-a working day. Their scripts (flow/xte_top/eco*.tcl) stay in the tree and
-run at 5e76aa7 with `make top-eco`; the build no longer runs them.
-
-R16 (runs/r16_tree_step.rst) moves their clock measures into the top's tree
-step, ahead of the one route: SRAM clocks on BUFx12f tap buffers of their
-own, placed by measured climbs and pad counts, and capture clock stages
-chosen on a global route of the tree. Six trees were built on one placement.
-Tree 5 routed clean in 86.7 minutes at 12 threads, and the flow's final
-report reads setup at -26.46 ps (3 endpoints), 31 hold violations (-8.11 ps
-at FF) and 14 clock slew violations, all on the drain's clock net, where
-the global route stage had read -3.93 ps and no hold violation.
-Its sign-off fails on electrical (14 clock pins over the 320 ps slew
-limit, 416.6 ps worst) and on slack (setup -26.46 ps at SS on 3 endpoints,
-hold -11.06 ps at FF on 35 endpoints), and its other 26 checks pass, DRC,
-LVS, equivalence, IR drop and levels among them. Flat timing of tree 5 reads the same slack and puts three
-of the six SRAM leads outside their window at SS (36.4, 82.7 and 92.8 ps),
-where the tree step had set all six at 55.2 to 68.1 ps on placement
-parasitics. Tree 6 is the flow as it now stands: it also splits slow
-clock nets on the tree step's global route, and its global route stage
-reads no slew, hold or capacitance miss and setup at -18.33 ps on 5
-endpoints. It routed clean in 88.6 minutes, and the flow's final report
-reads setup at -28.97 ps (6 endpoints, the divider's remainder), 42 hold
-violations (-7.45 ps at FF, inside the drain) and one slew violation on a
-data pin (323.7 ps), with none left on the clock. Its sign-off was not run.
+The top is routed once. Its tree step hangs the SRAM clocks on tap buffers of
+their own and chooses capture clock stages on a global route of the tree.
+After the route, one ECO round on the route's own extraction gives a stronger
+driver to every net whose load comes within 5% of the slew limit, and routes
+those nets again. R14, built by three ECO rounds that the build no longer
+runs, read better slack (setup -1.15 ps, hold -17.1 ps at FF) and did not sign
+off either.
 
 **RTL freeze** was declared at d9a8a68. The one RTL change since, edb57f5,
 has its reason from a failing bench run (`commits`) in its commit message.
@@ -84,16 +61,13 @@ Closed:
 - The placed tile meets every floorplan and scan target of `make tile-check`.
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
-  views agreement (1), the tile's view writer (1), the top's views (1), scan
-  shift (12) and four-state (3). The ECO route's stops (2 cases for each of
-  its two route sessions) left `make check-cases` with the ECO rounds and
-  run at 5e76aa7. They were run on R11's and R12's builds, and all of
-  them on R13 and on R14 (the top's flat timing fails on both, see Open;
-  on R14 the views agreement, the top's views, scan shift and the
-  four-state runs pass). The two cases
-  of the second round's route session ran in R14, and both failed as they
-  must. The route session's new stops when a retry fails (FLW-0925 to
-  FLW-0927) have no bad input.
+  views agreement (1), the tile's view writer (1), the top's views (1), the
+  ECO route session (2), scan shift (12) and four-state (3). They were run on
+  R11's to R14's builds (the top's flat timing fails on R13 and R14, see
+  Open). The ECO route session's two cases failed as they must on its
+  present script at 0b87b18, on R17's tile. Its stop
+  on a pin without an access point (FLW-0924) was met in R17's route. Its
+  other stops (FLW-0925 to FLW-0927) have no bad input.
 - The tile's views agree with flat timing on R13, the first top built on
   them (views minus flat at most +5.9 ps setup and +3.4 ps hold at SS,
   +1.5 ps hold at FF, margins 22.2 and 15 ps), and the top's own views
@@ -113,26 +87,17 @@ Open:
   exceeds the 600 ps that the notes gave. From the top's port it reads
   1,421.6 ps at SS and 841.7 ps at FF on R14's top after its second ECO
   round, which does not sign off. This is a miss. The notes give the measured delays.
-- The top on this RTL does not sign off. Its best routed figures are R14's
-  (see Status), listed in signoff/pending. R16's routed tree 5 misses setup
-  by 26.46 ps, hold by 8.11 ps and the clock slew limit in the flow's own
-  report, and the flow as it now stands (tree 6) misses setup by 28.97 ps and
-  hold by 7.45 ps after its route in the same report.
-- The route of an ECO round on the top stalled once (R15): after a stop on a
-  pin without an access point and a second start, each pass of the router
-  took no time and left the same 1,727 violations. Why was not found. The
-  rounds are no longer part of the build.
-- The tree step splits slow clock nets on its first global route (tree 6).
-  That cures the drain clock's slew, which read 416.6 ps after tree 5's route
-  against the 320 ps limit, and costs setup at global route: -18.33 ps
-  against -3.93 ps on tree 5.
-- The tree step sets the SRAM leads on placement parasitics, and they moved
-  by -32 to +25 ps after tree 5's route.
-- The tree step pads the register tree on placement parasitics, where R16's
-  registers spread over 40 ps (1% to 99%), while global routes spread them
-  over 123 ps. The capture stages, chosen on global routes, take up what
-  that spread costs setup, and hold repair on global routes what it costs
-  hold.
+- The top on this RTL does not sign off (see Status). On R17's global route
+  setup read -18.33 ps and hold passed. The route and the slew round took
+  another 9.7 ps of setup, and left hold 7.64 ps short at FF.
+- The tree step sets the SRAM leads and pads the register tree on placement
+  parasitics. There the registers spread over 40 ps (1% to 99%), and on
+  global routes over 123 ps, the drain's leaves latest (R16). The capture
+  stages, chosen on global routes, take up what that spread costs setup, and
+  hold repair on global routes what it costs hold.
+- An ECO route can stop with DRT-1231 on a pin of a net that the round did
+  not touch. The next attempt, in a session of its own, routes that net
+  anew. Why the router stops there was not found.
 - The top's own models give each output only its late arrival and each input
   one check value. The early arrival was up to 79.4 ps sooner at SS
   (`pkt_in_ready`, R13), which the integration notes give for the
@@ -180,8 +145,16 @@ changes the following.
   stages are chosen on a global route of the tree, with the incremental
   global route started ahead of them, and hold is repaired there on global
   routes.
-- The ECO rounds below ran on R13's route. They are no longer part of the
-  build and run at 5e76aa7 (`make top-eco`).
+- Slew ECO round: after the route, the top gets one round on the route's
+  own extraction (flow/xte_top/eco_slew.tcl). The driver of every load over
+  95% of the slew limit steps up to the next stronger cell of its function
+  and Vt until the load reads under that figure, and only the changed nets
+  are routed again. Each route attempt runs in a session of its own, and one
+  that stops on a pin without an access point (DRT-1231) hands the pin's net
+  to the next attempt to route anew. Views and sign-off read this round's
+  database.
+- The three ECO rounds below ran on R13's route. They are not part of the
+  build, and their make rules are those of 5e76aa7.
 - ECO stage, first round: two sessions. The edits give the leaf buffers of
   the last setup misses capture clock stages (flow/xte_top/capture_skew.tcl),
   give an SRAM that leads its input registers by less than 37.8 ps a BUFx12f
@@ -289,7 +262,7 @@ The full build is
     make signoff
 
 which builds the tile and the top from a clean checkout to GDS in one route
-each (`make views`
+each and one slew ECO round on the top (`make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
