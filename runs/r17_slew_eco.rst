@@ -92,9 +92,18 @@ Results
    * - hold at FF, flow's final report
      - -7.45 ps, 42 endpoints
      - -7.64 ps, 40 endpoints
-   * - sign-off
+   * - sign-off, electrical and slack alone
      - not run
-     - not finished when this was written
+     - electrical passes; slack fails: setup -28.05 ps at SS (5 endpoints), hold -6.49 ps at FF (37) and -1.48 ps at TT (2), in both modes
+
+The electrical and slack checks of the top's sign-off ran on their own
+beside the rest of ``make signoff`` (``--only electrical,slack``, 3 minutes):
+
+::
+
+    PASS  electrical   13 of 13 items passed, 169 s
+    fail setup/func/SS: -0.028045 ns (at least 0), u_solver.u_divider.operand_held[1]$_DFF_P_/QN to u_solver.u_divider.remainder[50]$_DFF_P_/D; 5 of 16360 endpoints miss, by 0.07323 ns in all
+    fail hold/func/FF: -0.006485 ns (at least 0), u_drain.tile_column[3].collect[23]$_DFF_P_/QN to u_drain.sram_write_data[119]$_DFF_P_/D; 37 of 16331 endpoints miss, by 0.07708 ns in all
 
 The tile's sign-off in the same ``make signoff`` passes with R13's figures to
 the last digit, and its floorplan checks pass after detailed placement and

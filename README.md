@@ -21,11 +21,13 @@ records are in [runs/](runs/).
 
 The tile of the mended RTL (edb57f5) is signed off, and the top is not.
 `make signoff` at 9806c47 (R17, runs/r17_slew_eco.rst) gives `SIGNOFF PASS`
-on the tile, with R08's figures to the last digit, and the top's sign-off had
-not finished when this was written. The flow's final report on the top, after
-its slew ECO round, finds no slew miss, and setup misses by 28.04 ps at SS on
-5 endpoints (the divider's remainder) and hold by 7.64 ps at FF on 40
-endpoints (inside the drain). Both misses stand in signoff/pending. The last top that signed off is
+on the tile, with R08's figures to the last digit, the top's whole sign-off
+had not finished when this was written. A sign-off run of the top's
+electrical and slack checks alone passes electrical, with no slew miss, and
+fails slack in both modes. Setup misses by 28.05 ps at SS on 5 endpoints (the
+divider's remainder), and hold by 6.49 ps at FF on 37 endpoints (inside the
+drain) and by 1.48 ps at TT on 2 (into the output FIFO). The slack miss stands
+in signoff/pending. The last top that signed off is
 release 1.0 (R11, b2bd96d), whose RTL still holds the solver's commit-order
 bug.
 
