@@ -76,18 +76,18 @@ views-top:
 
 # FULL SIGNOFF
 # Every check runs even after one has failed, and the target fails at the end.
-# The tile's sign-off runs beside the top's build, which only reads the tile.
+# The tile's sign-off runs after make views, since the flow merges the tile's
+# GDS again at every finish and each merge writes new dates, while the top's
+# levels check looks for a tile run on the very GDS that the top reads.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views tile-sdc
 	mkdir -p build/signoff
 	status=0; \
-	{ $(SIGNOFF) run signoff/xte_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/xte_tile --record && \
-		$(MAKE) tile-check-final; } > build/signoff/xte_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) top-eco && $(MAKE) views || status=1; \
-	wait $$tile || status=1; \
-	cat build/signoff/xte_tile.log; \
+	$(SIGNOFF) run signoff/xte_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/xte_tile --record || status=1; \
+	$(MAKE) tile-check-final || status=1; \
 	$(SIGNOFF) run signoff/xte_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/xte_top --record || status=1; \
 	$(MAKE) top-check || status=1; \
 	$(MAKE) own-checks || status=1; \
