@@ -92,9 +92,12 @@ Results
    * - hold at FF, flow's final report
      - -7.45 ps, 42 endpoints
      - -7.64 ps, 40 endpoints
-   * - sign-off, electrical and slack alone
+   * - sign-off
      - not run
-     - electrical passes; slack fails: setup -28.05 ps at SS (5 endpoints), hold -6.49 ps at FF (37) and -1.48 ps at TT (2), in both modes
+     - FAIL: 26 checks pass, electrical among them; slack open, setup -28.05 ps at SS (5 endpoints), hold -6.49 ps at FF (37) and -1.48 ps at TT (2), in both modes; levels fails (see below)
+   * - flat timing
+     - not run
+     - FAIL: setup -28.0 ps at SS, hold -6.5 ps at FF; SRAM leads of running[0] 100.5 ps and running[2] 32.8 ps at SS (window 37.8 to 82.2), running[2] -3.3 ps at FF (window 0 to 88.9)
 
 The electrical and slack checks of the top's sign-off ran on their own
 beside the rest of ``make signoff`` (``--only electrical,slack``, 3 minutes):
@@ -104,6 +107,32 @@ beside the rest of ``make signoff`` (``--only electrical,slack``, 3 minutes):
     PASS  electrical   13 of 13 items passed, 169 s
     fail setup/func/SS: -0.028045 ns (at least 0), u_solver.u_divider.operand_held[1]$_DFF_P_/QN to u_solver.u_divider.remainder[50]$_DFF_P_/D; 5 of 16360 endpoints miss, by 0.07323 ns in all
     fail hold/func/FF: -0.006485 ns (at least 0), u_drain.tile_column[3].collect[23]$_DFF_P_/QN to u_drain.sram_write_data[119]$_DFF_P_/D; 37 of 16331 endpoints miss, by 0.07708 ns in all
+
+The whole sign-off of the top in ``make signoff`` then read:
+
+::
+
+    SIGNOFF FAIL xte_top (not signed off): 26 passed; failed: levels; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail xte_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+Every finish of the flow merges the tile's GDS again, with new dates. The
+tile's sign-off had run beside the top's build, and ``make views`` finished
+the tile once more after it, so the GDS that the top reads had no tile run.
+With a414043 the tile's sign-off runs after the views. We ran the tile's
+sign-off on R17's final tile GDS (``SIGNOFF PASS xte_tile: 27 passed``) and
+then the top's levels check alone, which passed:
+
+::
+
+    PASS  levels       1 of 1 items passed, 8 s
+
+The own checks ran on these sign-off outputs. The views agreement (views
+minus flat at most +6.6 ps setup and +3.3 ps hold), the top's views (within
+0.001 ps) and scan shift through every chain pass at both levels. Flat
+timing passes at the tile and fails at the top on the slack above and on the
+three SRAM leads. scan_en reaches the farthest scan flop in 1,457.5 ps at SS
+and 876.7 ps at FF, and the farthest clock gate in 1,174.1 ps and 738.6 ps,
+from the top's port. The four-state runs at the top and on the netlists had not finished when this was written; at the tile, on its RTL, it passes.
 
 The tile's sign-off in the same ``make signoff`` passes with R13's figures to
 the last digit, and its floorplan checks pass after detailed placement and
@@ -120,3 +149,5 @@ What was not done
 - The round repairs slew only. Setup and hold stay as the route left them
   and are listed in signoff/pending.
 - Why the router stops on the output FIFO's pin was not found.
+- The whole ``make signoff`` was not run again after a414043. Only the tile's
+  sign-off and the top's levels check ran in its new order.

@@ -308,10 +308,10 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
    * - R17
      - top
      - 9e3e882 (to the route), 9806c47 (slew ECO round)
-     - route clean (48.4 min) with one slew miss (323.69 ps); slew ECO round: five drivers resized on the extraction, 14 nets routed again in three attempts (96 min), final report with no slew miss
-     - -18.33 (global route); -28.04 (final report after the round)
-     - -73.23 (final report after the round)
-     - -7.64 at FF, 40 endpoints (final report after the round)
+     - route clean (48.4 min) with one slew miss (323.69 ps); slew ECO round: five drivers resized on the extraction, 14 nets routed again in three attempts (96 min), final report with no slew miss; sign-off FAIL on levels (tile run on an earlier GDS merge) with slack open, electrical and 25 other checks pass; levels alone passes after a tile run on the final GDS
+     - -18.33 (global route); -28.04 (final report after the round); -28.05 (sign-off)
+     - -73.23 (sign-off)
+     - -6.49 at FF, 37 endpoints (sign-off)
      - 0
      - 0 (ECO route)
      -

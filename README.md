@@ -21,13 +21,20 @@ records are in [runs/](runs/).
 
 The tile of the mended RTL (edb57f5) is signed off, and the top is not.
 `make signoff` at 9806c47 (R17, runs/r17_slew_eco.rst) gives `SIGNOFF PASS`
-on the tile, with R08's figures to the last digit, the top's whole sign-off
-had not finished when this was written. A sign-off run of the top's
-electrical and slack checks alone passes electrical, with no slew miss, and
-fails slack in both modes. Setup misses by 28.05 ps at SS on 5 endpoints (the
-divider's remainder), and hold by 6.49 ps at FF on 37 endpoints (inside the
-drain) and by 1.48 ps at TT on 2 (into the output FIFO). The slack miss stands
-in signoff/pending. The last top that signed off is
+on the tile, with R08's figures to the last digit. On the top, sign-off
+passes 26 checks, electrical, DRC, LVS and IR drop among them, and fails two.
+Slack misses setup by 28.05 ps at SS on 5 endpoints (the divider's
+remainder), and hold by 6.49 ps at FF on 37 endpoints (inside the drain) and
+by 1.48 ps at TT on 2 (into the output FIFO), in both modes. Levels failed,
+since the tile's sign-off had judged an earlier merge of the tile's GDS than
+the one that the top reads. The build now runs the tile's sign-off after the
+views (a414043). A tile run on R17's final tile GDS passes, and the top's
+levels check then passes on it. Flat timing fails on the same slack and on
+three SRAM clock leads (running[0] at 100.5 ps and running[2] at 32.8 ps at
+SS, window 37.8 to 82.2, and running[2] at -3.3 ps at FF). The views
+agreement, the top's views, scan shift and the tile's four-state run pass,
+and the other four-state runs had not finished when this was written. The slack and flat timing
+misses stand in signoff/pending. The last top that signed off is
 release 1.0 (R11, b2bd96d), whose RTL still holds the solver's commit-order
 bug.
 
@@ -274,9 +281,11 @@ tile's views with flat timing (scripts/views_agreement.sh), a scan shift simulat
 through every chain (scripts/scan_shift.py) and a four-state simulation after
 reset (scripts/four_state.py). The thread counts are fixed, since a run repeats
 exactly only at the same count: 8 for the tile's flow (FLOW_THREADS), 12 for
-the top's (TOP_THREADS) and 4 for each sign-off run (SIGNOFF_JOBS), with the
-tile's sign-off beside the top's build. With the ECO stage of release 1.0 it
-took 358 minutes on 15 cores (R11). Each own
+the top's (TOP_THREADS) and 4 for each sign-off run (SIGNOFF_JOBS). The
+tile's sign-off runs after the views are written, since every finish of the
+flow merges the tile's GDS again with new dates, and the top's levels check
+needs a tile run on the GDS that the top reads. With the ECO stage of release
+1.0 the build took 358 minutes on 15 cores (R11). Each own
 check has bad inputs in tests/cases/checks/ on which it was seen to fail.
 
 `build/` should be a link to a folder outside the checkout (for example under
