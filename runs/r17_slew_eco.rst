@@ -132,7 +132,7 @@ minus flat at most +6.6 ps setup and +3.3 ps hold), the top's views (within
 timing passes at the tile and fails at the top on the slack above and on the
 three SRAM leads. scan_en reaches the farthest scan flop in 1,457.5 ps at SS
 and 876.7 ps at FF, and the farthest clock gate in 1,174.1 ps and 738.6 ps,
-from the top's port. The four-state runs at the top and on the netlists had not finished when this was written; at the tile, on its RTL, it passes.
+from the top's port. The four-state runs pass at both levels, on the RTL and on the sign-off netlists.
 
 The tile's sign-off in the same ``make signoff`` passes with R13's figures to
 the last digit, and its floorplan checks pass after detailed placement and

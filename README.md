@@ -32,8 +32,7 @@ views (a414043). A tile run on R17's final tile GDS passes, and the top's
 levels check then passes on it. Flat timing fails on the same slack and on
 three SRAM clock leads (running[0] at 100.5 ps and running[2] at 32.8 ps at
 SS, window 37.8 to 82.2, and running[2] at -3.3 ps at FF). The views
-agreement, the top's views, scan shift and the tile's four-state run pass,
-and the other four-state runs had not finished when this was written. The slack and flat timing
+agreement, the top's views, scan shift and the four-state runs pass. The slack and flat timing
 misses stand in signoff/pending. The last top that signed off is
 release 1.0 (R11, b2bd96d), whose RTL still holds the solver's commit-order
 bug.
