@@ -40,7 +40,7 @@ floorplan-check: tile-place
 # FLOORPLAN TARGETS AFTER PLACEMENT AND ROUTING
 top-check:
 	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_RESULTS)/3_place.odb
-	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_ECO)/6_final.odb
+	THREADS=$(FLOW_THREADS) sh scripts/check_top_floorplan.sh $(TOP_FINAL)/6_final.odb
 
 # HAND-OFF VIEWS
 # Each level is built in its own make, so that the views are written from the

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow_top/results/asap7/xte_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/xte_top/eco_slew/6_final.odb"
-gds = "build/flow_top/results/asap7/xte_top/eco_slew/6_final.gds"
+odb = "build/flow_top/results/asap7/xte_top/eco_timing/6_final.odb"
+gds = "build/flow_top/results/asap7/xte_top/eco_timing/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -100,7 +100,7 @@ TOP_ECO_SCRIPTS = $(addprefix $(XTE_ROOT)/flow/xte_top/,eco_slew.tcl eco_round.t
 .PHONY: top-eco
 
 top-eco: top-final
-	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_ECO)/6_final.gds
+	$(MAKE) -f $(XTE_TOP_MK) XTE_ROOT=$(XTE_ROOT) $(TOP_FINAL)/6_final.gds
 
 $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/xte_top/eco_slew $(TOP_WORK)/reports/asap7/xte_top/eco_slew
@@ -119,11 +119,31 @@ $(TOP_ECO)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)
 	test -f $(TOP_ECO)/6_final.odb
 	test -f $@
 
+# FLAVOR ECO
+# A second round, flow variant eco_timing, on the slew round's database and
+# extraction, with the typical corner loaded beside the slow and fast ones.
+# It only swaps threshold flavors, which keep every footprint and pin, so no
+# net is routed again. Its database is the one that sign-off reads.
+TOP_FINAL = $(TOP_WORK)/results/asap7/xte_top/eco_timing
+TOP_FINAL_CORNERS = CORNERS="slow typical fast" TYPICAL_LIB_FILES='$$(XTE_TYPICAL_LIB_FILES)'
+
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO)/6_final.gds $(XTE_ROOT)/flow/xte_top/eco_timing.tcl
+	rm -rf $(TOP_FINAL) $(TOP_WORK)/logs/asap7/xte_top/eco_timing $(TOP_WORK)/reports/asap7/xte_top/eco_timing
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ECO)/6_final.odb $(TOP_FINAL)/6_eco_start.odb
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_FINAL)/6_eco_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_timing $(TOP_FINAL_CORNERS) run RUN_SCRIPT=$(XTE_ROOT)/flow/xte_top/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=6_eco_timing XTE_ECO_SPEF=$(TOP_ECO)/6_final.spef
+	test -f $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco_timing do-6_report do-gds
+	test -f $(TOP_FINAL)/6_final.odb
+	test -f $@
+
 # TOP VIEWS
-# Written from the ECO's database that sign-off reads, one session a corner
-# and one a mode.
+# Written from the last ECO round's database, which sign-off reads, one
+# session a corner and one a mode.
 TOP_VIEWS = $(TOP_WORK)/views
-TOP_VIEW_SOURCE = $(TOP_ECO)
+TOP_VIEW_SOURCE = $(TOP_FINAL)
 
 # A session that stops part way can leave some of its views written, so the
 # folder is cleared first and each view is looked for at the end. Each corner
