@@ -57,8 +57,8 @@ All delays count from the mean clock arrival at the block's port registers.
 Power
 -----
 
-The block draws 178.4 mW at the typical corner on the activity of the
-testbench's workload run (sign-off power of run R11, the signed-off top). Its SRAM part, 22.5 mW,
+The block draws 178.6 mW at the typical corner on the activity of the
+testbench's workload run (sign-off power of run R18, the signed-off top). Its SRAM part, 22.5 mW,
 is an estimate, because the kit's SRAM views are typical only. Bumps must sit over the block's M9 straps at a pitch of 50 um or less
 over the tile row. The static drop inside the block is held to 2.25% at the top
 level and 0.75% inside each tile, which leaves the SoC's own share of the 3%
@@ -80,11 +80,12 @@ Hand-off views
 
 ``make views`` builds both levels to GDS and writes each level's views from
 the database that sign-off reads: the routed tile, and the top after the
-slew ECO round on its route. The
+slew and flavor ECO rounds on its route. The
 views are not kept in the repository. They are collected in
 ``build/views/xte_tile/`` and ``build/views/xte_top/``, and every file below
 is looked for once copied.
-The views of release 1.0 come from run R11, one ``make signoff`` from a clean
+The views of the mended RTL were written in run R18 from its signed-off
+databases. The views of release 1.0 come from run R11, one ``make signoff`` from a clean
 checkout: the tile's equal R08's, and the top's come from the ECO stage on a
 route that repeats R09's.
 
@@ -197,24 +198,24 @@ the port at time 0 and the 5% late derate):
    * - the farthest scan flop, tile alone (from its ``scan_en`` pin)
      - 1,091.7 ps
      - 623.6 ps
-     - signed-off tile of R13
+     - signed-off tile of R18 (equal to R13)
    * - the farthest clock gate, tile alone
      - 322.1 ps
      - 182.4 ps
-     - signed-off tile of R13
+     - signed-off tile of R18 (equal to R13)
    * - the farthest scan flop, from the top's ``scan_en`` port
-     - 1,421.6 ps
-     - 841.7 ps
-     - routed top of R14 after its second ECO round, which does not sign off
+     - 1,457.4 ps
+     - 876.7 ps
+     - signed-off top of R18, whose database the views come from
    * - the farthest clock gate, from the top's ``scan_en`` port
-     - 1,220.8 ps
-     - 794.0 ps
-     - routed top of R14 after its second ECO round, which does not sign off
+     - 1,174.1 ps
+     - 738.6 ps
+     - signed-off top of R18, whose database the views come from
 
-From the top's port, the farthest scan flop is ``pair_sum[0]`` of lag 0 in
-``u_tile_6``, and the farthest clock gate is ``u_average.u_stored_gate``. All
-22,218 scan flops and 226 clock gates are reached. The top's figures will
-change with the layout that signs off.
+From the top's port, the farthest scan flop is
+``u_tile_6/lag[0].product[0].pair_sum[0]$_DFF_P_`` (its SE pin) at both
+corners, and the farthest clock gate is ``u_average.u_stored_gate.u_cell``.
+All 22,218 scan flops and 226 clock gates are reached.
 
 OpenSTA passes no rising edge through the ICG while its SE pin is held at 1,
 which leaves the gated registers without a clock. The shift sessions
@@ -269,11 +270,10 @@ in run-time copies of the netlist and parasitics. Names are compared without
 their escapes, since the extraction escapes the dots in a name and the
 netlist does not.
 
-On R13's top after its ECO stage, with sign-off's netlist and parasitics and
-the tile's views of the same build, every port was timed on both sides (97
-inputs with ``scan_en`` left out, 95 outputs), and the check passed. That
-top does not sign off, so the figures stand for the method, not for a
-hand-off. The two modes gave the same figures to the last digit.
+On R18's signed-off top, with sign-off's netlist and parasitics and the
+tile's views of the same build, every port was timed on both sides (97
+inputs with ``scan_en`` left out, 95 outputs), and the check passed. The two
+modes gave the same figures to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -283,25 +283,25 @@ hand-off. The two modes gave the same figures to the last digit.
      - TT
      - FF
    * - setup
+     - +0.001
+     - -0.001
      - 0.000
-     - -0.001
-     - +0.001
    * - hold
-     - +0.001
-     - +0.001
-     - +0.001
-   * - arrival
      - -0.001
+     - -0.001
+     - 0.000
+   * - arrival
+     - +0.001
      - -0.001
      - -0.001
    * - early arrival (not judged)
-     - +79.4
-     - +57.7
-     - +44.0
+     - +79.2
+     - +57.8
+     - +44.1
 
 The early arrival is worst at ``pkt_in_ready`` (``fab_clk``) at every
-corner. A receiving register in the SoC sees that output up to 79.4 ps
-earlier at SS (44.0 ps at FF) than the model says, so its hold must be
+corner. A receiving register in the SoC sees that output up to 79.2 ps
+earlier at SS (44.1 ps at FF) than the model says, so its hold must be
 checked with that much to spare or against the block's netlist and SPEF.
 
 On the bad input in ``tests/cases/checks/top_views/`` (slow and fast views
@@ -396,8 +396,8 @@ derates, since a timer does not derate a check value.
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top of R13 is built on these views. On its sign-off outputs after the
-ECO stage, the views agreement passes in both modes. Before that, we compared
+The tops of R13 and R18 are built on these views. On R18's sign-off
+outputs, the views agreement passes in both modes. Before that, we compared
 the views with flat timing on the route database of R12 (``6_final.odb``
 before the ECO stage, with its own extraction), a top that was built on
 R11's views. R11's writer is given for comparison (highest views minus flat,
@@ -422,6 +422,10 @@ in ps, func mode; shift mode gave the same figures):
      - +5.9
      - +3.4
      - +1.5
+   * - the flow's writer, R18's signed-off top
+     - +5.6
+     - +3.3
+     - +1.4
    * - margin
      - 22.2
      - 15.0

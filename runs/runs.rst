@@ -316,3 +316,25 @@ where the row says sign-off. Area is standard-cell area without fill. Overflow a
      - 0 (ECO route)
      -
      - r17_slew_eco.rst
+   * - R18
+     - tile
+     - R17's stages, make signoff at 53e9dbd
+     - GDS, views, sign-off PASS
+     - +4.98 (sign-off)
+     -
+     - +10.76 at FF (sign-off)
+     -
+     - 0 (sign-off)
+     - 3,504.5
+     - r18_flavor_eco.rst
+   * - R18
+     - top
+     - R17's stages to the slew round, make signoff at 53e9dbd (flavor ECO round)
+     - flavor ECO round: 72 threshold swaps, no new route; sign-off PASS (28 checks); flat timing, views agreement, top's views, scan shift and four-state pass
+     - +5.05 (sign-off)
+     - 0 (sign-off)
+     - +2.06 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,079.5
+     - r18_flavor_eco.rst

@@ -8,7 +8,7 @@ the sector statistics per head/zone context in four SRAM banks, and sends one
 offset estimate per reader per sector over a 32-bit packet port. It is built for
 ASAP7 at 1.125 GHz.
 
-![top after its ECO stage (R11): tiles along the south edge, SRAMs along the north, the router's remaining reports as white crosses](runs/pictures/xte_top_r11_eco_final.png)
+![signed-off top of R18: eight tiles along the south edge, six SRAMs along the north, the top's cells between them](runs/pictures/xte_top_r18_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and packets in [doc/interface.rst](doc/interface.rst), the
@@ -19,31 +19,27 @@ records are in [runs/](runs/).
 
 ## Status
 
-The tile of the mended RTL (edb57f5) is signed off, and the top is not.
-`make signoff` at 9806c47 (R17, runs/r17_slew_eco.rst) gives `SIGNOFF PASS`
-on the tile, with R08's figures to the last digit. On the top, sign-off
-passes 26 checks, electrical, DRC, LVS and IR drop among them, and fails two.
-Slack misses setup by 28.05 ps at SS on 5 endpoints (the divider's
-remainder), and hold by 6.49 ps at FF on 37 endpoints (inside the drain) and
-by 1.48 ps at TT on 2 (into the output FIFO), in both modes. Levels failed,
-since the tile's sign-off had judged an earlier merge of the tile's GDS than
-the one that the top reads. The build now runs the tile's sign-off after the
-views (a414043). A tile run on R17's final tile GDS passes, and the top's
-levels check then passes on it. Flat timing fails on the same slack and on
-three SRAM clock leads (running[0] at 100.5 ps and running[2] at 32.8 ps at
-SS, window 37.8 to 82.2, and running[2] at -3.3 ps at FF). The views
-agreement, the top's views, scan shift and the four-state runs pass. The slack and flat timing
-misses stand in signoff/pending. The last top that signed off is
-release 1.0 (R11, b2bd96d), whose RTL still holds the solver's commit-order
-bug.
+Both levels of the mended RTL (edb57f5) are signed off. `make signoff` at
+53e9dbd (R18, runs/r18_flavor_eco.rst) gives `SIGNOFF PASS` on the tile (26
+checks, R13's figures to the last digit) and on the top (28 checks, setup
++5.05 ps at SS and hold +2.06 ps at FF), and every own check passes. Flat
+timing across both levels passes with every SRAM clock lead inside its
+window, and the floorplan checks, the views agreement, the top's views, scan
+shift through every chain and the four-state runs pass too. The hand-off
+views of both levels are written from these databases. R18 ran in R17's
+clone, so the tile and the top up to its slew ECO round are R17's stages,
+built from a clean clone at 9e3e882 and 9806c47. No later commit changes
+their inputs, so make reused them. A build from a clean clone at 5c3f52e
+(R19) repeats R17's logs of every stage line for line, times aside, through
+both levels' routes and final reports, and had not reached the flavor round at this writing.
 
 The top is routed once. Its tree step hangs the SRAM clocks on tap buffers of
 their own and chooses capture clock stages on a global route of the tree.
 After the route, one ECO round on the route's own extraction gives a stronger
 driver to every net whose load comes within 5% of the slew limit, and routes
-those nets again. R14, built by three ECO rounds that the build no longer
-runs, read better slack (setup -1.15 ps, hold -17.1 ps at FF) and did not sign
-off either.
+those nets again. A second round on the same extraction swaps threshold
+flavors only, which needs no new route. It mends the last setup and hold
+misses and the SRAM clock leads that the route had moved.
 
 **RTL freeze** was declared at d9a8a68. The one RTL change since, edb57f5,
 has its reason from a failing bench run (`commits`) in its commit message.
@@ -55,13 +51,18 @@ Closed:
 - The solver's commit order: a stream of COMMIT writes delays a solve by at
   most one commit (bench `commits`: every record within 696 cycles at
   edb57f5; the RTL before fails it with 4 of 8 records and 8,991 cycles).
+  The top of this RTL signs off (R18).
 - Tile: GDS, hand-off views and a full sign-off run that passes every
-  check, including equivalence, DRC, IR drop and power (R13, with R08's
+  check, including equivalence, DRC, IR drop and power (R18, with R08's
   figures to the last digit), and the release bars. The slice check passes
-  after detailed placement and after routing (R13).
-- Flat timing of the tile alone on R13's sign-off outputs passes (setup
-  +5.0 ps at SS, hold +10.8 ps at FF, clock spread 22.3 ps), run from this
-  repository with scripts/flat_timing.sh at 26166e1.
+  after detailed placement and after routing (R18).
+- Top: GDS, hand-off views and a full sign-off run that passes every check,
+  including equivalence, levels, DRC, LVS, IR drop and power (R18). Its
+  floorplan checks pass after placement and after routing.
+- Flat timing of both levels on R18's sign-off outputs passes: setup +5.1 ps
+  at SS and hold +2.1 ps at FF at the top's registers, SRAM clock leads 45.1
+  to 76.6 ps at SS (window 37.8 to 82.2) and 1.1 to 39.9 ps at FF (window 0
+  to 88.9), tile spread at most 22.9 ps, skew between tiles 13.9 ps.
 - The bench passes all twelve runs at both levels through `signoff run --only
   lock,design,bench,coverage,mutants`, which CI runs; coverage and the mutant
   bars are met.
@@ -70,18 +71,15 @@ Closed:
 - Own checks, each seen to fail on its bad inputs in tests/cases/checks/
   (`make check-cases`): the floorplan checks (14 cases), flat timing (11),
   views agreement (1), the tile's view writer (1), the top's views (1), the
-  ECO route session (2), scan shift (12) and four-state (3). They were run on
-  R11's to R14's builds (the top's flat timing fails on R13 and R14, see
-  Open). The ECO route session's two cases failed as they must on its
-  present script at 0b87b18, on R17's tile. Its stop
-  on a pin without an access point (FLW-0924) was met in R17's route. Its
-  other stops (FLW-0925 to FLW-0927) have no bad input.
-- The tile's views agree with flat timing on R13, the first top built on
-  them (views minus flat at most +5.9 ps setup and +3.4 ps hold at SS,
-  +1.5 ps hold at FF, margins 22.2 and 15 ps), and the top's own views
-  agree with its timing in both modes within 0.001 ps, on R13's sign-off
-  outputs. Scan shift through every chain and the four-state runs pass on
-  R13's routed netlists.
+  ECO route session (2), scan shift (12) and four-state (3). The ECO route
+  session's two cases failed as they must on its present script at 0b87b18,
+  on R17's tile. Its stop on a pin without an access point (FLW-0924) was
+  met in R17's route. Its other stops (FLW-0925 to FLW-0927) have no bad
+  input. The flavor round is a flow stage and has no check of its own.
+- The tile's views agree with flat timing on R18 (views minus flat at most
+  +5.6 ps setup and +3.3 ps hold at SS, +1.4 ps hold at FF, margins 22.2 and
+  15 ps), and the top's own views agree with its timing in both modes within
+  0.001 ps, on R18's sign-off outputs.
 - `signoff run --early` passes on the placed tile and on the top's netlist.
 
 Open:
@@ -90,31 +88,28 @@ Open:
   scan flops and clock gates, which the integration notes used to give as
   600 ps. The top's flow holds that bound only up to the clock tree, and both
   sign-off modes hold `scan_en` by case analysis. Flat timing measures it
-  instead. On R13's signed-off tile alone it reads 1,091.7 ps at SS and
-  623.6 ps at FF from the tile's pin to its farthest scan flop, which already
-  exceeds the 600 ps that the notes gave. From the top's port it reads
-  1,421.6 ps at SS and 841.7 ps at FF on R14's top after its second ECO
-  round, which does not sign off. This is a miss. The notes give the measured delays.
-- The top on this RTL does not sign off (see Status). On R17's global route
-  setup read -18.33 ps and hold passed. The route and the slew round took
-  another 9.7 ps of setup, and left hold 7.64 ps short at FF.
-- The tree step sets the SRAM leads and pads the register tree on placement
-  parasitics. There the registers spread over 40 ps (1% to 99%), and on
-  global routes over 123 ps, the drain's leaves latest (R16). The capture
-  stages, chosen on global routes, take up what that spread costs setup, and
-  hold repair on global routes what it costs hold.
+  instead, on R18's signed-off top, whose database the hand-off views come
+  from. From the top's port it reads 1,457.4 ps at SS and 876.7 ps at FF to
+  the farthest scan flop (`u_tile_6/lag[0].product[0].pair_sum[0]`), and
+  1,174.1 ps and 738.6 ps to the farthest clock gate
+  (`u_average.u_stored_gate`). On the tile alone it reads 1,091.7 ps at SS
+  and 623.6 ps at FF from the tile's pin. This is a miss. The integration
+  notes give these delays.
+- The SRAM clock lead of `u_banks.running[2]` at FF is 1.1 ps, inside its
+  window of 0 to 88.9 ps by little. The flavor round found no swap that
+  raised it further without costing setup below its 3 ps margin.
 - An ECO route can stop with DRT-1231 on a pin of a net that the round did
   not touch. The next attempt, in a session of its own, routes that net
   anew. Why the router stops there was not found.
 - The top's own models give each output only its late arrival and each input
-  one check value. The early arrival was up to 79.4 ps sooner at SS
-  (`pkt_in_ready`, R13), which the integration notes give for the
+  one check value. The early arrival was up to 79.2 ps sooner at SS
+  (`pkt_in_ready`, R18), which the integration notes give for the
   SoC's hold checks. The tile's writer handles both, but is not yet used for
   the top.
-- DRC by sample: sign-off's deck draws a sample of the windows (R11: 210 of
+- DRC by sample: sign-off's deck draws a sample of the windows (R18: 210 of
   the top's 1,050 and 36 of the tile's 66). Windows that no draw took were
   not checked.
-- The top's own synthesized logic, 31,495 cells at R13 (31,341 before the
+- The top's own synthesized logic, 31,481 cells at R18 (31,341 before the
   solver's mend), stands as its size, measured by unit in the
   specification.
 - The bench check takes 20 to 40 s on this machine under load. Its twelve
@@ -127,8 +122,9 @@ Open:
 
 R13 to R15 (runs/r13_make_signoff.rst to runs/r15_third_eco_round.rst) laid
 the mended RTL out with three ECO rounds, and R16 (runs/r16_tree_step.rst)
-with the tree step below and one route. Against release 1.0 the repository
-changes the following.
+with the tree step below and one route. R17 (runs/r17_slew_eco.rst) added the
+slew round and R18 (runs/r18_flavor_eco.rst) the flavor round, with which the
+top signs off. Against release 1.0 the repository changes the following.
 
 - Solver: a solve that waits when a commit ends goes ahead of a commit
   requested while that commit ran (edb57f5). Before, COMMIT writes faster
@@ -161,6 +157,16 @@ changes the following.
   that stops on a pin without an access point (DRT-1231) hands the pin's net
   to the next attempt to route anew. Views and sign-off read this round's
   database.
+- Flavor ECO round: after the slew round, the top gets a second round on
+  the same extraction, with the typical corner loaded beside the slow and
+  fast ones (flow/xte_top/eco_timing.tcl). It only swaps threshold flavors
+  (RVT, LVT, SLVT), which keep every footprint and pin, so no net is routed
+  again. It takes the setup and hold endpoints under 3 and 2 ps and the SRAM
+  clock leads outside their windows, worst first, tries one-step swaps of the
+  data path, the launching and capturing registers and the clock stages with
+  at most 400 sinks below them, and keeps the swap that helps most while the
+  worst setup, the worst hold and every lead stay no worse. Views and
+  sign-off read this round's database.
 - The three ECO rounds below ran on R13's route. They are not part of the
   build, and their make rules are those of 5e76aa7.
 - ECO stage, first round: two sessions. The edits give the leaf buffers of
@@ -210,38 +216,37 @@ The other open items are listed above.
 
 ## Targets and results
 
-Each figure names the run that made it. R11 is `make signoff` from a clean
-checkout of b942fc2 with the ECO script of 527eaf2 (RTL d9a8a68), which
-b2bd96d rebuilds; its top figures are those of release 1.0, on the RTL before
-the solver's mend, and stand until R13's top is signed off. R13's tile
-repeats R11's tile figures to the last digit. Sign-off figures come from
-`signoff run`; the others are the flow's own timer at SS for setup and FF for
-hold.
+Each figure names the run that made it. R18 is `make signoff` at 53e9dbd on
+R17's clean-clone stages (RTL edb57f5), and both levels sign off there. R18's
+tile repeats R13's and R11's tile figures to the last digit. Release 1.0's
+figures are those of R11, on the RTL before the solver's mend. Sign-off
+figures come from `signoff run`; the others are the flow's own timer at SS
+for setup and FF for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R13 (equal to R11 and R08) |
-| core clock, top | the same | +6.6 ps setup at SS, +2.4 ps hold at FF (sign-off, after the ECO); flat timing on joined nets the same, +9.8 ps hold from the tiles into the top at FF | R11 |
-| clock slew | at most 60 ps at TT | tile 21.3 ps, top 27.4 ps (sign-off) | R11 |
-| sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, R11 sign-off |
-| estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors); 696 cycles with a COMMIT write every 150 cycles | bench `workload`, R11 and R13 sign-off; bench `commits` at edb57f5 |
-| tile cells | about 25,000 | 24,680 synthesized (R11), 25,992 routed (R04) | R11, R04 |
-| top cells | 31,341 synthesized, the corrected size (sign-off allows 51,000, buffers and ties aside) | 29,140 in sign-off's count; 40,871 logic cells after the ECO, all cells | R11 |
-| tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan, 62.2% routed; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R11 |
-| channels | at most 10 um | 5.02 um, no cells in them | R11 |
-| SLVT share | at most 35% per level | tile 27.1% routed, top 16.0% after the ECO | R11 |
-| static IR drop | 0.75% tile, 2.25% top | tile VDD 0.42%, VSS 0.46%; top VDD 1.32%, VSS 1.27% (sign-off) | R11 |
-| power | | tile 15.88 mW on the workload at TT; top with its tiles 178.4 mW (sign-off, SRAM part an estimate) | R11 |
-| clock tree, tile | | skew 22.3 ps (flat timing of the tile) | R11 |
-| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: registers 2.0 ps before (SS) and 16.7 ps after (FF) the tiles' flops; SRAM clocks 46.0 to 69.4 ps early at SS (window 37.8 to 82.2); register clock spread 166.8 ps at SS | R11 |
-| views against flat timing | within 15 ps hold, 22.2 ps setup | R11: hold +35.2 ps at SS, +21.5 ps at FF, setup +64.0 ps at SS (**missed**); R13, the top built on the flow's writer: hold +3.4 ps at SS, +1.5 ps at FF, setup +5.9 ps at SS | R11, R13 (top not signed off) |
-| top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most | R13 sign-off outputs (top not signed off) |
-| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,421.6 ps at SS, 841.7 ps at FF (**missed**) | R13 tile (signed off) and R14 top after its second ECO round (not signed off), flat timing |
-| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R11 floorplan checks |
-| slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R11 |
-| coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | d9a8a68 |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 18 of 20; tile 29 of 30 and 18 of 20 | d9a8a68 |
-| DRC, LVS | clean | no judged DRC violation on the windows drawn (tile 36 of 66, top 210 of 1,050), LVS by connectivity at both levels (sign-off) | R11 |
+| core clock, tile | 888.8 ps at SS, 5% OCV, 27 ps uncertainty | +5.0 ps setup at SS, +10.8 ps hold at FF (sign-off) | R18 (equal to R13, R11 and R08) |
+| core clock, top | the same | +5.05 ps setup at SS; hold +2.06 ps at FF, +4.35 ps at TT, +2.29 ps at SS (sign-off, both modes); flat timing +5.1 ps and +2.1 ps | R18 |
+| clock slew | at most 60 ps at TT | tile 21.3 ps, top 46.9 ps (sign-off) | R18 |
+| sample latency | fixed, at most 20 cycles | 11 cycles, the same after every reset | bench `workload` and reset runs, R18 sign-off |
+| estimate latency | at most 4,000 cycles | 457 cycles (worst of 10 back-to-back 1,024-word sectors); 696 cycles with a COMMIT write every 150 cycles | bench `workload`, R18 sign-off; bench `commits` at edb57f5 |
+| tile cells | about 25,000 | 24,680 synthesized, 26,543 logic cells routed | R18 |
+| top cells | 31,341 synthesized, the corrected size (sign-off allows 51,000, buffers and ties aside) | 31,481 synthesized; 29,305 in sign-off's count; 40,574 logic cells routed | R18 |
+| tile utilization and shape | 58%, 1:2 | 58.0% at the floorplan; core 53.082 x 106.11 um, die 54.162 x 107.19 um | R18 |
+| channels | at most 10 um | 5.02 um, no cells in them | R18 |
+| SLVT share | at most 35% per level | tile 27.1% routed, top 18.2% routed | R18 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.46% at most; top VDD 1.17%, VSS 1.19% (sign-off) | R18 |
+| power | | tile 15.88 mW on the workload at TT; top with its tiles 178.6 mW (sign-off, SRAM part an estimate) | R18 |
+| clock tree, tile | | spread 19.5 to 22.9 ps in each copy (flat timing) | R18 |
+| clock tree, top | registers with the tiles' flops (within 22.2 ps), SRAM clocks about 60 ps early | flat timing: top registers 2.2 ps before (SS) and 5.7 ps after (FF) the tiles' flops; SRAM clocks 45.1 to 76.6 ps early at SS (window 37.8 to 82.2) and 1.1 to 39.9 ps at FF (window 0 to 88.9); skew between tiles 13.9 ps | R18 |
+| views against flat timing | within 15 ps hold, 22.2 ps setup | hold +3.3 ps at SS, +1.4 ps at FF, setup +5.6 ps at SS; R11's views, written by `write_timing_model`, read hold +35.2 ps (**missed** in release 1.0) | R18, R11 |
+| top's views against its own timing, both modes | within 0.1 ps | 0.001 ps at most | R18 |
+| `scan_en` to the farthest scan flop | no bound held (the notes gave 600 ps) | tile alone 1,091.7 ps at SS, 623.6 ps at FF; from the top's port 1,457.4 ps at SS, 876.7 ps at FF (**missed**) | R18, signed-off tile and top, flat timing |
+| routing layers | tile M1 to M6, top to M7 | tile routed on M2 to M6, top on M2 to M7 | R18 floorplan checks |
+| slice displacement | at most two rows after detailed placement | 0 of 1,893 registers off their slice after detailed placement and after routing | R18 |
+| coverage | 90% lines and branches | top 99.8% and 99.7%, tile 100% and 100% | R18 sign-off |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 17 of 20; tile 29 of 30 and 18 of 20 | R18 sign-off |
+| DRC, LVS | clean | no judged DRC violation on the windows drawn (tile 36 of 66, top 210 of 1,050), LVS by connectivity at both levels (sign-off) | R18 |
 
 ## Tools and test command
 
@@ -270,7 +275,7 @@ The full build is
     make signoff
 
 which builds the tile and the top from a clean checkout to GDS in one route
-each and one slew ECO round on the top (`make views`
+each, with a slew ECO round and a flavor ECO round on the top (`make views`
 alone stops there and collects GDS, LEF, Liberty per corner, netlist, SPEF and
 a resolved SDC per mode of both levels in build/views/), then runs `signoff
 run` on both levels, the floorplan checks after detailed placement and
