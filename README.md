@@ -266,7 +266,7 @@ placement with the flow's own placement check, runs `signoff run --early` on the
 placed tile and on the top's netlist, and holds the placed tile to the floorplan
 and scan targets.
 
-At 75bb268 the whole command, through `.ci/run`, took 21.1 minutes on a
+At 5e3f3b6 the whole command, through `.ci/run`, took 20.6 minutes on a
 clean clone with an empty HOME, at low priority beside a 12-thread route on
 15 cores.
 
