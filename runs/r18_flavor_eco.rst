@@ -135,7 +135,8 @@ What was not done
 - R18 reused R17's stages up to the slew round. A build from a clean clone
   at 5c3f52e (R19) was started beside it. The logs of every stage repeat
   R17's line for line, times and database checksums aside, through both
-  levels' routes and final reports. It had not reached the flavor round when
-  this record was written.
+  levels' routes and final reports, the slew round's three route attempts
+  and the flavor round, whose 72 swaps are R18's. It was in its sign-off runs
+  when this record was written.
 - The round has no bad-input case of its own. It is a flow stage, and
   sign-off and flat timing judge what it leaves.
