@@ -136,7 +136,8 @@ What was not done
   at 5c3f52e (R19) was started beside it. The logs of every stage repeat
   R17's line for line, times and database checksums aside, through both
   levels' routes and final reports, the slew round's three route attempts
-  and the flavor round, whose 72 swaps are R18's. It was in its sign-off runs
-  when this record was written.
+  and the flavor round, whose 72 swaps are R18's. Its ``make signoff`` at
+  be95664 (134 minutes) gave SIGNOFF PASS on both levels, top setup +5.05 ps
+  and hold +2.06 ps, and every own check passed.
 - The round has no bad-input case of its own. It is a flow stage, and
   sign-off and flat timing judge what it leaves.

@@ -30,9 +30,10 @@ views of both levels are written from these databases. R18 ran in R17's
 clone, so the tile and the top up to its slew ECO round are R17's stages,
 built from a clean clone at 9e3e882 and 9806c47. No later commit changes
 their inputs, so make reused them. A build from a clean clone at 5c3f52e
-(R19) repeats the logs of every stage of R17 and R18 line for line, times
-aside, through the top's flavor round (the same 72 swaps, setup +5.05 ps and
-hold +2.06 ps), and was in its sign-off runs at this writing.
+(R19, `make tile-final tile-views tile-sdc top-eco` there, then `make
+signoff` at be95664) repeats the logs of every stage of R17 and R18 line for
+line, times aside, and gives the same result: `SIGNOFF PASS` on both levels
+(top setup +5.05 ps, hold +2.06 ps) and every own check passing.
 
 The top is routed once. Its tree step hangs the SRAM clocks on tap buffers of
 their own and chooses capture clock stages on a global route of the tree.
